@@ -51,9 +51,9 @@ clean:
 	rm -rf $(BUILD)/mie $(BUILD)/signoff
 
 # every stage to GDS, the views, the whole sign-off run and the project's own checks
-signoff: final views
-	MIE_ODB=$(FLOW_DIR)/route/final.odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
-	MIE_ODB=$(FLOW_DIR)/route/final.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
+signoff: eco views check-floorplan
+	MIE_ODB=$(FLOW_DIR)/eco/eco.odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
+	MIE_ODB=$(FLOW_DIR)/eco/eco.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
 	$(MAKE) xcheck
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/route/final.odb
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/eco/eco.odb
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)

@@ -676,16 +676,28 @@ core at 46%, 11,033 / 0.46                                   about 24,000
 ============================================================ ===========
 
 At an aspect ratio of 1.4 the core is about 183 um wide and 131 um high
-(sqrt(24,000 x 1.4) = 183). This outline is provisional. At RTL freeze it is
-derived again by the same rule from the area of the first synthesis, and the
-frozen figure is entered here and in the run table.
+(sqrt(24,000 x 1.4) = 183).
 
-The first synthesis of the full RTL with three lanes gives 7,233 um2 of
-standard cells, and the floorplan stage sizes the outline from it by the same
-rule, with the taps estimated from the rows (about 81 um2). The die is
-186.300 x 133.380 um, the core 185.220 x 132.300 um inside a 0.54 um margin,
-and the starting utilization 46.0%. These figures follow synthesis until RTL
-freeze.
+The RTL is frozen at LANES = 3, and the outline with it. The frozen synthesis
+gives 49,692 cells and 7,233 um2 of standard cells, and the floorplan stage
+sizes the outline from it by the same rule, with the taps estimated from the
+rows (about 81 um2). The starting utilization is 46.09% and the outline is
+fixed as follows.
+
+============================ =========================
+item                         frozen value
+============================ =========================
+die width                    186.300 um
+die height                   133.380 um
+die area                     24,848.69 um2
+core                         185.220 x 132.300 um
+margin on each side          0.540 um
+aspect ratio (die)           1.397
+============================ =========================
+
+The floorplan check and the sign-off goals hold the die to these figures.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test.
 
 Data flows from west to east. The width is budgeted across the mid-height line
 (y = 65.5 um) as follows.

@@ -1,7 +1,6 @@
 # clock tree, routing, GDS, hand-off views and the ECO stage
 
 ROUTE_THREADS ?= 8
-SIGNOFF_PARASITICS ?= build/signoff/mie/parasitics
 
 STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN)
 VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc)
@@ -9,10 +8,10 @@ VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib m
 CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
-VIEWS_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
+VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
 	$(addprefix flow/scripts/,setup.tcl views.tcl)
 ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
-	$(addprefix flow/scripts/,setup.tcl eco.tcl gds.tcl) $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
+	$(addprefix flow/scripts/,setup.tcl eco.tcl gds.tcl)
 
 .PHONY: cts route final views eco
 
@@ -58,6 +57,8 @@ $(FLOW_DIR)/route/final.odb: $(FLOW_DIR)/route/final.gds
 $(FLOW_DIR)/views/inputs.sha: $(VIEWS_INPUTS) FORCE
 	$(update_stamp)
 
+$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/eco.gds
+
 $(FLOW_DIR)/views/mie.spef: $(FLOW_DIR)/views/inputs.sha
 	env MIE_VIEW=layout $(STAGE_RUN) flow/scripts/views.tcl > $(@D)/layout.log 2>&1 \
 		|| (tail -20 $(@D)/layout.log; exit 1)
@@ -75,7 +76,6 @@ $(FLOW_DIR)/eco/inputs.sha: $(ECO_INPUTS) FORCE
 
 $(FLOW_DIR)/eco/eco.gds: $(FLOW_DIR)/eco/inputs.sha
 	env time -f "eco: %e s" -o $(@D)/time.txt \
-	env SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS)) \
 	$(STAGE_RUN) flow/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| (tail -20 $(@D)/eco.log; exit 1)
 	@cat $(@D)/time.txt

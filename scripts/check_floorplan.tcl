@@ -62,6 +62,12 @@ set floorplan_die [$floorplan_block getDieArea]
 item outline [expr {[$floorplan_die dx] == [$die dx] && [$floorplan_die dy] == [$die dy]}] \
     "placed outline equals the floorplan's"
 
+# The outline was fixed at RTL freeze, from the frozen synthesis.
+set frozen_width 186.300
+set frozen_height 133.380
+item frozen [expr {[$die dx] == [ord::microns_to_dbu $frozen_width] && [$die dy] == [ord::microns_to_dbu $frozen_height]}] \
+    [format "%.3f x %.3f um (frozen %.3f x %.3f um)" $width $height $frozen_width $frozen_height]
+
 # keep-out at the northeast corner
 set size [setting KEEP_OUT_SIZE]
 set x1 [expr {[$die xMax] - [ord::microns_to_dbu $size]}]

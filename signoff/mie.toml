@@ -4,8 +4,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/mie/synth/mie.v"
-odb = "build/mie/route/final.odb"
-gds = "build/mie/route/final.gds"
+odb = "build/mie/eco/eco.odb"
+gds = "build/mie/eco/eco.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -44,3 +44,14 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 186.299
+max = 186.301
+
+[[goal]]
+figure = "die_height_um"
+min = 133.379
+max = 133.381

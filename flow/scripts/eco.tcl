@@ -17,24 +17,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # parasitics
-# A sign-off run leaves its own extraction of this database, which is used
-# where it exists. Otherwise the kit's rules are run here.
-set spef_files [dict create]
-foreach {corner name} {ss SS ff FF} {
-    set file $::env(SIGNOFF_PARASITICS)/$name.spef
-    if {[file readable $file] && [file mtime $file] >= [file mtime $::env(MIE_BUILD)/route/final.odb]} {
-        dict set spef_files $corner $file
-    }
-}
+# The kit has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 X
-if {[dict size $spef_files] != 2} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $eco_dir/routed.spef
-    set spef_files [dict create ss $eco_dir/routed.spef ff $eco_dir/routed.spef]
-}
-dict for {corner file} $spef_files {
-    puts "eco: $corner parasitics from $file"
-    read_spef -corner $corner $file
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/routed.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_dir/routed.spef
 }
 
 report_worst_slack -max
@@ -107,7 +95,7 @@ check_placement -verbose
 global_connect
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco_dir/drc.rpt -output_maze $eco_dir/maze.log \
+detailed_route -output_drc $eco_dir/drc.rpt \
     -droute_end_iter 64 -verbose 1
 set_thread_count 4
 if {[check_antennas -report_file $eco_dir/antenna.rpt] > 0} {

@@ -20,9 +20,6 @@ source $::env(FLOW_SCRIPTS)/gds.tcl
 write_gds $route_dir/final.def $route_dir/final.gds
 
 # parasitics of the routed layout
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $route_dir/final.spef
@@ -55,7 +52,7 @@ set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
+    if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         incr cells
         set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }

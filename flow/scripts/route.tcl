@@ -17,11 +17,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # global routing
 # M8 and M9 carry only the supply mesh. At the kit's uniform adjustment of
-# 0.25 the router clears its overflow in three extra iterations and leaves
-# M2 and M3 a third full, so no layer needs more.
+# 0.25, M2 and M3 came out 39% used and M4 to M7 6 to 22%, and detailed
+# routing had not finished its first pass after 1 h 45 min (4 threads).
+# Higher adjustments on M2 and M3 push the global routes up to the layers
+# that are free; the closing notes of the sign-off tool report that this
+# halved detailed routing on two other kits. Detailed routing computes its own pin access
+# after fillers go in, so none is computed here.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-pin_access
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 global_route -congestion_report_file $route_dir/congestion.rpt -verbose
 
 # repair on global routes
@@ -67,7 +73,7 @@ global_connect
 
 # detailed routing
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $route_dir/drc.rpt -output_maze $route_dir/maze.log \
+detailed_route -output_drc $route_dir/drc.rpt \
     -droute_end_iter 64 -verbose 1
 set_thread_count 4
 
@@ -76,7 +82,7 @@ set_thread_count 4
 set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
 if {$antenna_nets > 0} {
     repair_antennas
-    detailed_route -output_drc $route_dir/drc.rpt -output_maze $route_dir/maze.log \
+    detailed_route -output_drc $route_dir/drc.rpt \
         -droute_end_iter 64 -verbose 1
     set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
 }

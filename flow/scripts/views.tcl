@@ -1,6 +1,6 @@
 set view $::env(MIE_VIEW)
 set views_dir $::env(MIE_BUILD)/views
-set final $::env(MIE_BUILD)/route/final.odb
+set final $::env(MIE_BUILD)/eco/eco.odb
 file mkdir $views_dir
 
 # layout views: abstract, netlist, parasitics and the constraints by mode
