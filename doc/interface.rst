@@ -317,11 +317,53 @@ k     COUNTER_k           counts
 ===== =================== =============================================================
 
 The counters are 32 bits wide and stop at ``32'hFFFFFFFF``. A clear or a cold
-reset sets all counters and the sticky error to zero. The event pulses reach
-the counters one ``clk_core`` cycle after their cause, and a pulse that reaches
-them in the cycle in which the clear is taken is not counted. A core reset or a
+reset sets all counters and the sticky error to zero. A core reset or a
 configuration reset alone keeps them. A read returns the counter's value at an
 edge between the read's AR and R handshakes.
+
+Each event is counted at one ``clk_core`` edge. The table gives that edge
+relative to edge t, the edge at which the event shows at the ports. A valid
+that is high at edge t was high in the cycle before that edge, as for a
+handshake.
+
+===== ============================== ============================= ==========
+k     event                          edge t                        counted at
+===== ============================== ============================= ==========
+0, 1  fill-verify response           ``l2_rsp_valid`` high         t
+2     evict response with pass = 1   ``l2_rsp_valid`` high         t
+3     evict refused with retry = 1   ``cph_ctr_valid`` first high  t
+                                     with its dummy block
+4     miss                           ``mdc_wb_valid`` first high   t
+                                     for its victim, or
+                                     ``mdc_rd_valid`` first high
+                                     when there is no write-back
+5     write-back                     ``mdc_wb`` handshake          t + 1
+6     dropped fill                   ``mdc_fill`` handshake        t + 2
+7     dropped pad                    ``cph_pad_valid`` high        t + 2
+8     request with op 3              ``l2_req`` handshake          t + 1
+===== ============================== ============================= ==========
+
+An evict refused for an exhausted major sets the sticky error (STATUS bit 2)
+at the edge that the COUNTER_3 row gives for its dummy block. A dummy block
+that waits behind an earlier counter block not yet taken is counted earlier
+than the table says, by the number of cycles it waits.
+
+A clear is applied at one ``clk_core`` edge. Edge c is the ``clk_cfg`` rising
+edge at which the AW and W handshake of the COMMAND write takes place, and is
+also a ``clk_core`` rising edge. The clear is applied at edge c + 1, the next
+``clk_core`` rising edge, and every counter and the sticky error hold zero
+after it. Edge c + n is the ``clk_core`` rising edge n cycles after edge c.
+
+=========================== ===========================================
+event counted at            effect on the cleared value
+=========================== ===========================================
+edge c or earlier           cleared
+edge c + 1                  lost, because the clear takes precedence
+edge c + 2 or later         counted
+=========================== ===========================================
+
+For example, a stray pad with ``cph_pad_valid`` high at edge c - 1 is lost, and
+one high at edge c is counted.
 
 KEY_3 (H^4) multiplies data word 0 and KEY_0 (H^1) multiplies data word 3. The
 sequence that software follows to change the keys is given in the
@@ -429,8 +471,10 @@ bank or resource. "In order" means in the order of the request handshakes.
      - order free, each lands at its own landing edge
    * - key write while enabled or not idle
      - refused with SLVERR, keys unchanged
-   * - clear command and an event in the same cycle
-     - the clear wins and the event is not counted
+   * - clear command and an event counted at the edge at which the clear is
+       applied
+     - the clear takes precedence and the event is not counted (see
+       Registers)
    * - clear command around a configuration reset
      - a clear whose AW and W handshake takes place while ``cfg_rst_n`` is high
        is applied exactly once. One whose handshake has not taken place is lost

@@ -2124,6 +2124,155 @@ module mie_tb;
 
   `include "mie_tb_tests.svh"
 
+  // counter clear against events on the edges around it
+
+  // the COMMAND write is first offered delay + 1 edges ahead, on a clk_cfg edge, so that its
+  // handshake edge is known before the events are placed. delay must be even
+  task automatic start_clear(input int delay, output longint handshake);
+    while (axi_busy)
+      cycle();
+    align_phase(1'b1);
+    axi_start(1'b1, REG_COMMAND, 32'h1, 4'hf);
+    axi_address_wait = delay + 1;
+    axi_data_wait = delay + 1;
+    handshake = edge_count + delay + 3;
+  endtask
+
+  task automatic finish_clear(input longint handshake, input string what);
+    logic [1:0] response;
+    logic [31:0] data;
+    bit aborted;
+    axi_finish(response, data, aborted);
+    if (aborted || response != RESP_OKAY)
+      error($sformatf("%s: COMMAND write answered %0d", what, response));
+    if (clear_edge != handshake)
+      error($sformatf("%s: COMMAND handshake at edge %0d, planned for %0d", what, clear_edge, handshake));
+  endtask
+
+  function automatic void place_stray_pad(input longint due);
+    pad_t pad;
+    pad.due = due;
+    pad.block = DUMMY_BLOCK;
+    pad.data = {random64(), random64()};
+    pad.stale = 1'b1;
+    pad_queue.push_back(pad);
+  endfunction
+
+  function automatic void place_stray_fill(input longint due);
+    fill_t fill;
+    fill.due = due;
+    fill.data = {random64(), random64()};
+    fill.answer = 1'b0;
+    fill.stale = 1'b0;
+    fill_queue.push_back(fill);
+  endfunction
+
+  task automatic expect_count(input int number, input longint expected, input string what);
+    logic [31:0] value;
+    axi_read(REG_COUNTER + 12'(4 * number), value);
+    if (longint'(value) != expected)
+      error($sformatf("%s: COUNTER_%0d reads %0d, expected %0d", what, number, value, expected));
+  endtask
+
+  // an op 3 request, a stray pad and a stray fill, each counted at edge c + offset
+  task automatic clear_against_strays(input int offset);
+    request_t request;
+    longint handshake;
+    longint request_edge;
+    longint fill_edge;
+    longint accepted;
+    int fills;
+    string what;
+    what = $sformatf("events counted at clear handshake + %0d", offset);
+
+    // earlier events, which the clear must remove
+    request = blank_request();
+    queue(request, 0);
+    place_stray_pad(edge_count + 1);
+    place_stray_fill(edge_count + 1);
+    run(12);
+
+    start_clear(4, handshake);
+    request_edge = handshake + offset - 1;
+    fill_edge = handshake + offset - 2;
+    queue(blank_request(), int'(request_edge - edge_count - 1));
+    place_stray_pad(fill_edge);
+    place_stray_fill(fill_edge);
+
+    accepted = requests_accepted;
+    fills = fill_queue.size();
+    while (edge_count < handshake + 6) begin
+      cycle();
+      if (requests_accepted != accepted && edge_count != request_edge)
+        error($sformatf("%s: op 3 request taken at edge %0d, placed for %0d", what, edge_count, request_edge));
+      if (fill_queue.size() != fills && edge_count != fill_edge)
+        error($sformatf("%s: stray fill taken at edge %0d, placed for %0d", what, edge_count, fill_edge));
+      accepted = requests_accepted;
+      fills = fill_queue.size();
+    end
+    finish_clear(handshake, what);
+
+    expect_count(COUNT_FILL_DROP, offset >= 2, what);
+    expect_count(COUNT_PAD_DROP, offset >= 2, what);
+    expect_count(COUNT_PROTOCOL, offset >= 2, what);
+  endtask
+
+  // a fill-verify whose response is counted at edge c + offset
+  task automatic clear_against_response(input int offset);
+    longint handshake;
+    longint block_edge;
+    longint pad_edge;
+    logic [31:0] passed;
+    logic [31:0] failed;
+    int waited;
+    int latency_low;
+    int latency_high;
+    string what;
+    what = $sformatf("fill-verify response counted at clear handshake + %0d", offset);
+
+    // the pad is first planned 24 edges after the counter block and then moved
+    latency_low = pad_latency_low;
+    latency_high = pad_latency_high;
+    pad_latency_low = 24;
+    pad_latency_high = 24;
+    queue(fill_request(empty_slot(1), free_sector()), 0);
+    waited = 0;
+    while (pad_queue.size() == 0 && waited < 400) begin
+      cycle();
+      waited++;
+    end
+    pad_latency_low = latency_low;
+    pad_latency_high = latency_high;
+    if (pad_queue.size() == 0) begin
+      error($sformatf("%s: no counter block", what));
+      return;
+    end
+    block_edge = pad_queue[0].due - 24;
+
+    start_clear(8, handshake);
+    pad_edge = handshake + offset - 2;
+    if (pad_edge < block_edge + 8 || pad_edge > block_edge + 24)
+      error($sformatf("%s: pad at edge %0d is outside 8 to 24 cycles after the block at edge %0d", what, pad_edge, block_edge));
+    pad_queue[0].due = pad_edge;
+    pad_last_due = pad_edge;
+    while (edge_count < handshake + 6)
+      cycle();
+    finish_clear(handshake, what);
+
+    axi_read(REG_COUNTER + 12'(4 * COUNT_FILL_PASS), passed);
+    axi_read(REG_COUNTER + 12'(4 * COUNT_FILL_FAIL), failed);
+    if (longint'(passed) + longint'(failed) != longint'(offset >= 2))
+      error($sformatf("%s: COUNTER_0 and COUNTER_1 read %0d and %0d, expected a sum of %0d", what, passed, failed, offset >= 2));
+  endtask
+
+  task automatic test_clear_edges();
+    for (int offset = -1; offset <= 3; offset++)
+      clear_against_strays(offset);
+    for (int offset = 1; offset <= 2; offset++)
+      clear_against_response(offset);
+    check_counters("clear edges");
+  endtask
+
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
 
@@ -2145,6 +2294,8 @@ module mie_tb;
     if (test_name inside {"workload", "directed", "rekey", "miss", "random", "reset_core", "reset_cfg", "reset_cold", "regs"}) begin
       test_started = 1'b1;
       wait (test_finished);
+      if (test_name == "regs")
+        test_clear_edges();
     end else begin
       error($sformatf("unknown test %s", test_name));
     end
