@@ -25,9 +25,73 @@ The default draw then had no survivor. The draws of ``--seed 1`` and
 ``--seed 2`` were also run. Three of their survivors were answered by cases in
 ``test=reset_core`` (a fill owed past the end of the warm sweep, with a
 2,400-cycle fill latency; a rekey-opening evict as the first request after a
-core reset). Those kills were checked by simulating the mutated netlists with
-the new bench; the two seeded draws were not run through ``signoff`` again.
-These survivors of the seeded draws remain:
+core reset).
+
+Three more changed the edge at which the counter clear is applied, and no test
+could tell them from the design because the interface document did not tie the
+clear to a port edge. The MADELEINE-MIE Interface, section Registers, now gives
+the edge at which each event is counted, relative to its transfer at the ports,
+and applies the clear at the ``clk_core`` edge that follows the ``clk_cfg``
+edge of the COMMAND write's AW and W handshake. An event counted at that edge
+is lost, and one counted at the next edge is kept. ``test=regs`` now ends with
+a case written from that rule. It places an op 3 request, a stray pad and a
+stray fill so that each is counted at one edge from one before the handshake to
+three after it, then a fill-verify response on the clear edge and on the next,
+and reads the counters back after each clear. Before the sign-off runs the case
+was seen to fail on copies of the RTL with the clear applied at both edges of
+the pulse, at the second edge only, and one ``clk_cfg`` cycle late.
+
+The three draws were then run again on the frozen RTL with the new bench:
+
+.. code-block:: text
+
+   signoff run signoff/mie.toml --only mutants -j 2 --out build/clear/so_mut
+   signoff run signoff/mie.toml --only mutants -j 2 --seed 1 --out build/clear/so_mut_s1
+   signoff run signoff/mie.toml --only mutants -j 2 --seed 2 --out build/clear/so_mut_s2
+
+Each ended with ``PASS  mutants      2 of 2 items passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+   * - default
+     - 30 of 30 caught
+     - 20 of 20 caught
+   * - seed 1
+     - 28 of 30 caught, 1 set aside
+     - 19 of 20 caught, 1 set aside
+   * - seed 2
+     - 29 of 30 caught, 1 proved equivalent
+     - 18 of 20 caught
+
+The clear mutants are now caught by ``test=regs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - first failing line
+   * - seed 1, 100
+     - ``clear_seen`` stuck at 0 in ``~clear_seen``, so the clear is applied
+       at both ``clk_core`` edges of the pulse
+     - ``events counted at clear handshake + 2: COUNTER_6 reads 0, expected 1``
+   * - seed 2, 25
+     - ``clear_seen`` inverted, so the clear is applied at the second edge
+       only
+     - ``events counted at clear handshake + 2: COUNTER_6 reads 0, expected 1``
+   * - seed 2, 92
+     - ``clear_flag`` logic changed so that the clear lands one ``clk_cfg``
+       cycle later
+     - ``events counted at clear handshake + 2: COUNTER_6 reads 0, expected 1``,
+       and the same at handshake + 3
+
+Seed 1, 90 (the status gate of pad queue entry 5 without its reset term) was
+set aside by the command's rule in this run and redrawn. These survivors
+remain:
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +107,6 @@ These survivors of the seeded draws remain:
      - lane-2 multiplier stage valid not reset
      - the valid only opens clock gates of data registers that every request
        reloads
-   * - seed 1, 90
-     - pad queue entry 5 status gate loses its reset term
-     - the status bits are written at the entry's counter block handshake,
-       before they are read
    * - seed 1, 107
      - counter 0 gate enable ``~&count`` stuck at 0
      - shows only at saturation, after 2^32 events
@@ -56,16 +116,19 @@ These survivors of the seeded draws remain:
    * - seed 2, 90
      - gearbox ``stage1_start_q`` stuck at 1
      - keeps a clock gate open; power only
-   * - seed 1, 100 and seed 2, 25
-     - the counter clear applied at both ``clk_core`` edges of the pulse, or
-       only at the second
-     - the interface does not tie the clear to a port edge exactly enough to
-       place an event on the one edge that tells them apart
-   * - seed 2, 92
-     - ``clear_flag`` input inverted, so the clear lands one ``clk_cfg``
-       cycle later
-     - the interface gives no delay from the COMMAND write to the clear
+   * - seed 2, 104
+     - ``entry_retry[k] & head_select[k]`` stuck at 0 in the head's retry
+       select
+     - not answered. A retry response from the affected pad queue entry
+       would show it, but no run places a retry on every entry, as 32
+       exhausted refusals in a row do for mutant 21
 
-The last two rows are a weakness of the interface document, not only of the
-bench: it should fix the clear's edge relative to the write handshake. That is
-listed as open work.
+Seed 2, 104 is new in this list. An earlier run of the same draw, before the
+last bench and RTL changes, recorded it as caught by ``test=rekey``. It also
+survives all ten runs of the bench as it was before the clear case, so the
+clear case did not cause it.
+
+The clear case does not place retries, misses, write-backs, evict responses or
+an exhausted refusal on the edges around the clear, so the rows of COUNTER_2
+to COUNTER_5 and of the sticky error are checked only by the bounds that the
+other runs apply.
