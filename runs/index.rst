@@ -122,3 +122,19 @@ typical-only SRAM views and are estimates.
      -
      -
      - 13,228
+   * - ``route-1``
+     - detailed route (stopped, first pass too slow)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``route-2``
+     - detailed route (failed, DRT-0255)
+     - -0.55
+     - -0.57
+     - +0.92
+     - 0
+     -
+     -

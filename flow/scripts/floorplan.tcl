@@ -105,10 +105,23 @@ proc macro_size {inst} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# The macros' pins are 24 nm squares on M4, centred 12 nm above a multiple of
+# the M4 pitch from the macro's origin, as the M4 tracks are from the die's.
+# A macro whose y is off the M4 pitch leaves its pins between tracks, and
+# detailed routing stopped on one of them (DRT-0255). Macros therefore stand on
+# multiples of both the row height and the M4 pitch (2.16 um).
+set row_dbu [$site getHeight]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set macro_step $row_dbu
+while {$macro_step % $m4_pitch} {
+    incr macro_step $row_dbu
+}
+set macro_step [ord::dbu_to_microns $macro_step]
+
 proc place_on_grid {inst x y orient} {
-    global site_width row_height
+    global site_width macro_step
     set x [expr {floor($x / $site_width) * $site_width}]
-    set y [expr {round($y / $row_height) * $row_height}]
+    set y [expr {round($y / $macro_step) * $macro_step}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
