@@ -116,17 +116,52 @@ remain:
    * - seed 2, 90
      - gearbox ``stage1_start_q`` stuck at 1
      - keeps a clock gate open; power only
-   * - seed 2, 104
-     - ``entry_retry[k] & head_select[k]`` stuck at 0 in the head's retry
-       select
-     - not answered. A retry response from the affected pad queue entry
-       would show it, but no run places a retry on every entry, as 32
-       exhausted refusals in a row do for mutant 21
 
-Seed 2, 104 is new in this list. An earlier run of the same draw, before the
-last bench and RTL changes, recorded it as caught by ``test=rekey``. It also
-survives all ten runs of the bench as it was before the clear case, so the
-clear case did not cause it.
+Seed 2, 104 (``entry_retry[k] & head_select[k]`` stuck at 0 in the head's
+retry select) survived the seed 2 draw above, and all ten runs of the bench as
+it was before the clear case. A retry response from the affected pad queue
+entry would show it, but no run placed a retry on every entry, as 32 exhausted
+refusals in a row do for mutant 21. ``test=rekey`` now has such a case. It
+opens a rekey while the L2 slice holds its walk back, then sends 32 evicts of
+two regions whose minors are all at 15, so that 32 retry refusals in a row
+take every pad queue entry in turn. The scoreboard checks pass, rekey, retry
+and tag of every response, and the counters and rekey registers are read back.
+After the walk the slice sends the 32 evicts again, and each region opens a
+rekey that its own evicts close. Before the sign-off runs the case was seen to
+fail on a copy of the RTL with the retry select of one chosen entry stuck at
+0, run once for each of the 32 entries, with exactly one response of the new
+case wrong each time.
+
+.. code-block:: text
+
+   signoff run signoff/mie.toml --only design,bench -j 2 --out build/mut104/so_bench
+   signoff run signoff/mie.toml --only mutants --seed 2 -j 2 --out build/mut104/so_mut_s2
+   signoff run signoff/mie.toml --only mutants -j 2 --out build/mut104/so_mut
+
+The bench run ended with ``PASS  bench        14 of 14 items passed``, with
+every run ending in ``BENCH PASS`` and all ten taking about 6 s. Both mutant
+runs ended with ``PASS  mutants      2 of 2 items passed``. Seed 2, 104 is now
+caught by ``test=rekey``, whose first failing line is
+
+.. code-block:: text
+
+   ERROR edge 3095: response mismatch for evict of slot 507 sector b4b4d399fb (accepted edge 3027, block 80000000000000000000000000000000): got op 1 slot 507 pass 1 rekey 0 retry 0 tag 49f4ea3b29b233a3, expected pass 0 rekey 0 retry 1 tag 0000000000000000
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+   * - default
+     - 30 of 30 caught
+     - 20 of 20 caught
+   * - seed 2
+     - 29 of 30 caught, 1 proved equivalent
+     - 19 of 20 caught
+
+The remaining seed 2 survivors are 0 and 90, listed above. The seed 1 draw was
+not run again with this case.
 
 The clear case does not place retries, misses, write-backs, evict responses or
 an exhausted refusal on the edges around the clear, so the rows of COUNTER_2

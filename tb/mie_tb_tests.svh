@@ -906,6 +906,55 @@
       error($sformatf("%0d of 32 evicts at the maximum major counter were refused as exhausted", exhausted_seen_count - exhausted_before));
   endtask
 
+  // thirty-two evicts refused with retry in a row put a retry status on every pad queue entry
+  task automatic retry_every_entry();
+    logic [35:0] opener;
+    logic [35:0] region [2];
+    int opener_slot;
+    int slot [32];
+    longint retries_before;
+    longint rekeys_before;
+
+    opener = region_at(413, 823);
+    preset_region(opener, 35'd17, 64'hf << 28);
+    for (int r = 0; r < 2; r++) begin
+      region[r] = region_at(414 + r, 824 + r);
+      preset_region(region[r], 35'd50 + 35'(r), {64{1'b1}});
+    end
+    walk_enabled = 1'b0;
+    hold_sector({opener, 4'h7}, 0, opener_slot);
+    for (int i = 0; i < 32; i++)
+      hold_sector({region[i / 16], 4'(i % 16)}, i % 4, slot[i]);
+    settle();
+
+    // the opener wraps, and every evict behind it would open a second rekey
+    retries_before = retries_seen;
+    rekeys_before = rekeys_seen;
+    queue(evict_request(opener_slot), 0);
+    for (int i = 0; i < 32; i++)
+      queue(evict_request(slot[i]), 0);
+    settle();
+    if (rekeys_seen != rekeys_before + 1 || retries_seen != retries_before + 32)
+      error($sformatf("retry on every entry: %0d rekeys and %0d retries, expected 1 and 32",
+                      rekeys_seen - rekeys_before, retries_seen - retries_before));
+    check_counters("retry on every pad queue entry");
+
+    // the refused sectors stay in their slots and are sent again after the walk. Each region
+    // then wraps once, and its own evicts close its rekey
+    walk_enabled = 1'b1;
+    settle();
+    walk_enabled = 1'b0;
+    retries_before = retries_seen;
+    rekeys_before = rekeys_seen;
+    for (int i = 0; i < 32; i++)
+      queue(evict_request(slot[i]), 0);
+    settle();
+    if (rekeys_seen != rekeys_before + 2 || retries_seen != retries_before)
+      error($sformatf("refused evicts sent again: %0d rekeys and %0d retries, expected 2 and 0",
+                      rekeys_seen - rekeys_before, retries_seen - retries_before));
+    walk_enabled = 1'b1;
+  endtask
+
   task automatic test_rekey();
     logic [35:0] region;
     logic [35:0] busy_region;
@@ -1032,6 +1081,8 @@
       queue(evict_request(refused_slot[i]), 0);
     settle();
     check_counters("refused evicts sent again");
+    retry_every_entry();
+    check_counters("after a retry on every pad queue entry");
 
     walk_through_few_slots();
     check_counters("rekey");
