@@ -48,3 +48,20 @@ and 13,228 um2 of cells and macros, 54% of the core. Routing has not run on it.
    * - instances
      - 65,814
      - 67,069
+
+After the macro grid change (cts-4)
+-----------------------------------
+
+The floorplan of route-2's fix moved every macro onto the 2.16 um grid, and
+placement and the clock tree were run again (commit 304a8f5). Placement gave
++74.7 ps of setup at SS with ideal clocks. The tree left -47.3 ps of setup and
+-76.5 ps of hold before repair. Setup repair resized 12 cells, and hold repair
+found 5,385 endpoints and added 11,033 buffers::
+
+    cts repaired: clk_core at ss, 8393 registers, arrival mean 339.2 min 299.9 max 400.3 ps
+    cts repaired: clk_cfg at ss, 337 registers, arrival mean 346.5 min 336.3 max 358.4 ps
+    worst slack max 3.92
+    worst slack min 7.25
+    cts: 66487 instances
+
+The stage took 1,671 s. The hold buffers are still 17% of the instances.

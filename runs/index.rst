@@ -138,3 +138,11 @@ typical-only SRAM views and are estimates.
      - 0
      -
      -
+   * - ``cts-4`` (in ``cts-2``)
+     - clock tree
+     - 0 (worst +3.9)
+     - 0
+     - +7.3
+     -
+     -
+     - 13,171
