@@ -55,5 +55,5 @@ signoff: final views
 	MIE_ODB=$(FLOW_DIR)/route/final.odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
 	MIE_ODB=$(FLOW_DIR)/route/final.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
 	$(MAKE) xcheck
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/route/final.odb
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/route/final.odb SCAN_CHAINS=$(FLOW_DIR)/cts/scan_chains.txt
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)

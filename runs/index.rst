@@ -122,3 +122,11 @@ typical-only SRAM views and are estimates.
      -
      -
      - 13,228
+   * - ``cts-4``
+     - clock tree
+     - 0 (worst +0.3)
+     - 0
+     - +8.9
+     -
+     -
+     - 12,705

@@ -165,6 +165,12 @@ while {abs($offset) > $step / 2 && $added < 20} {
     puts [format "cts: %d balance buffers on %s, offset %.1f ps" $added $early_clock $offset]
 }
 
+# scan chains by leaf of the tree
+# A QN to SI link between flops on different leaves sees up to 85 ps of skew
+# at the fast corner and has no logic to hold it, while one within a leaf
+# holds with margin. Restitching before repair keeps most links within a leaf.
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
 # port budgets from the built tree
 read_sdc constraints/mie_func.sdc
 detailed_placement
@@ -215,10 +221,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
-# Hold on the QN to SI links of the scan chains takes about 11,000 buffers,
-# over the default cap of 20% of the instances, which stopped the stage with
-# RSZ-0060 after the lookup change.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# The kit's delay cells are freed for hold repair alone, since one of them
+# holds as long as two or three buffers.
+unset_dont_use HB*xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 10
+set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement
 check_placement -verbose
