@@ -122,7 +122,31 @@ typical-only SRAM views and are estimates.
      -
      -
      - 13,228
-   * - ``cts-4``
+   * - ``route-1``
+     - detailed route (stopped, first pass too slow)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``route-2``
+     - detailed route (failed, DRT-0255)
+     - -0.55
+     - -0.57
+     - +0.92
+     - 0
+     -
+     -
+   * - ``cts-4`` (in ``cts-2``)
+     - clock tree
+     - 0 (worst +3.9)
+     - 0
+     - +7.3
+     -
+     -
+     - 13,171
+   * - ``cts-5``
      - clock tree
      - 0 (worst +0.3)
      - 0

@@ -1,5 +1,5 @@
-Clock tree with the scan chains restitched by leaf (cts-4)
-==========================================================
+Clock tree with the scan chains restitched by leaf (cts-5)
+===========================================================
 
 ``make cts`` on the placed database of commit e4163c5, the same one that
 cts-3 used. Two changes in the stage: the scan chains are restitched after the
@@ -113,7 +113,7 @@ The stage ran in 559 s on four threads.
 
    * - figure
      - cts-3 (3c4a8f0)
-     - cts-4
+     - cts-5
    * - hold endpoints under the margin before repair
      - 5,772
      - 2,583
