@@ -6,6 +6,7 @@ STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREAD
 VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc)
 
 CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_restitch.tcl)
+CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
 VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
@@ -21,13 +22,22 @@ final: $(FLOW_DIR)/route/final.gds
 views: $(VIEW_FILES)
 eco: $(FLOW_DIR)/eco/eco.gds
 
-# clock trees and repair
+# clock trees and scan restitch, then repair in a session of its own
 $(FLOW_DIR)/cts/inputs.sha: $(CTS_INPUTS) FORCE
 	$(update_stamp)
 
-$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha
-	env time -f "cts: %e s" -o $(@D)/time.txt \
-	$(STAGE_RUN) flow/scripts/cts.tcl > $(@D)/cts.log 2>&1 \
+$(FLOW_DIR)/cts/tree.odb: $(FLOW_DIR)/cts/inputs.sha
+	env time -f "cts tree: %e s" -o $(@D)/tree_time.txt \
+	$(STAGE_RUN) flow/scripts/cts.tcl > $(@D)/tree.log 2>&1 \
+		|| (tail -20 $(@D)/tree.log; exit 1)
+	@cat $(@D)/tree_time.txt
+
+$(FLOW_DIR)/cts/repair.sha: $(CTS_REPAIR_INPUTS) FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/repair.sha
+	env time -f "cts repair: %e s" -o $(@D)/time.txt \
+	$(STAGE_RUN) flow/scripts/cts_repair.tcl > $(@D)/cts.log 2>&1 \
 		|| (tail -20 $(@D)/cts.log; exit 1)
 	@cat $(@D)/time.txt
 

@@ -168,3 +168,113 @@ Not run: routing, extraction and sign-off timing on this database. Hold was
 repaired and reported with the functional SDC only. The shift mode has the same
 clock tree, but its timing was not run. The hold margin of 10 ps was left as it is, because the pessimism that it covers,
 between this estimate and the block timed flat at the top, is unchanged.
+
+Crash on the current placement
+------------------------------
+
+On the placement built from the inputs of commit 7dfa031, with the SRAMs on
+the 2.16 um grid, the stage stopped with signal 11 in ``repair_design`` right
+after the restitch::
+
+    scan_restitch: 7035 of 8722 links within one leaf of the clock tree
+    Signal 11 received
+     2# odb::dbITerm::getInst() const
+     3# sta::Network::isTopLevelPort(sta::Pin const*) const
+     4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+     5# rsz::RepairDesign::repairDriver(...)
+
+The restitch had removed two buffers left driving nothing on the old links of
+chain 6 (``wire9026`` and ``wire9027``), through ``odb::dbInst_destroy`` and
+``odb::dbNet_destroy``. The timing graph follows such edits through the
+database callbacks, but the resizer keeps the list of drivers that it sorted by
+level in an earlier command, and a database edit does not mark that list stale.
+``repair_design`` walked the old list and read the freed output pins of the two
+buffers. Whether that crashes depends on what the freed memory holds, which is
+why the earlier runs of cts-5, which removed two buffers as well, got through.
+
+A small session on the placed database shows the same behaviour. After one
+``repair_design``, two buffers were bypassed and destroyed through odb, and the
+second ``repair_design`` still counted 50,529 drivers and stopped with signal
+11 in ``repairDriver``. With the same two buffers taken out by
+``remove_buffers`` with their names, which marks the list stale, it counted
+50,527 and finished.
+
+The stage now runs in two OpenROAD sessions. ``cts.tcl`` builds and balances
+the trees, restitches the chains and writes ``build/mie/cts/tree.odb``.
+``cts_repair.tcl`` reads that database in a new session, reads the SDC twice as
+before for the port budgets, and repairs. No state of the resizer outlives the
+restitch, whatever the restitch removes. ``flow/route.mk`` has a rule for each
+session, and ``make cts`` runs both. The repair session finds the macro clock
+pins again from their own clock buffers and stops if a macro has none. That
+check failed on the first attempt, because ``insert_buffer`` appends a number
+to the net name that it looked for, and it fails on the tree database with the
+clock pin of ``u_ctr_cache.u_ctr_ram1`` disconnected.
+
+Before repair the figures are the same as in the crashed run (worst setup
+-47.82 ps, worst hold -81.95 ps, clk_core 7.3 ps ahead of clk_cfg at SS).
+
+.. list-table:: Stage results (ps, s)
+   :header-rows: 1
+
+   * - figure
+     - cts-5 (e4163c5)
+     - one session (7dfa031)
+     - two sessions (7dfa031)
+   * - links within one leaf
+     - 7,024 of 8,722
+     - 7,035 of 8,722
+     - 7,035 of 8,722
+   * - hold endpoints found by repair
+     - 2,583
+     - crashed before hold repair
+     - 2,309
+   * - cells added by hold repair
+     - 3,017 HB4xp67 and 5 BUFx2
+     -
+     - 2,619 HB4xp67 and 5 BUFx2
+   * - instances
+     - 58,649
+     -
+     - 58,090
+   * - setup WNS at SS
+     - 0 (worst +0.3)
+     -
+     - -1.79
+   * - worst hold at FF
+     - +8.9
+     -
+     - +9.4
+   * - stage time
+     - 559
+     - 314 to the crash
+     - 754 (229 and 525)
+
+The cell counts are ``hold*`` instances in the database, while RSZ-0032 reports
+667. The stage was run twice, the first time with scripts that differed from
+the committed ones in comments only, and both runs gave the same log and chain
+list. The table shows the second run. The first took 214 s and 405 s. Both
+shared the machine with a routing job and with the small sessions above or a
+scan shift simulation, so the stage time is only a rough figure.
+
+Setup is not met at the end of the stage. Setup repair reached +4.7 ps, then
+hold repair put ``hold9965`` (HB4xp67, 163 ps at SS) on ``wd_in[1]`` of
+``u_ctr_cache.u_ctr_ram0``, and the path from ``u_ctr_cache.sweep_state[6]``
+ends at -1.79 ps::
+
+    u_ctr_cache.u_ctr_ram0.u_macro/wd_in[1] (fakeram_256x128) 1195.72 1197.51   -1.79 (VIOLATED)
+    u_ctr_cache.u_ctr_ram1.u_macro/wd_in[4] (fakeram_256x128) 1195.31 1192.76    2.55 (MET)
+
+It is the only failing endpoint (TNS -1.79 ps). Nothing was changed for it.
+
+``check_slices.tcl`` and ``check_vt.tcl`` pass on the new clock-tree database
+(0 of 768 registers off their sites, SLVT 0.04%).
+
+The scan shift passes on the new clock-tree netlist with its chain list, on
+all eight chains (2,462 shift cycles, 229 s of simulation)::
+
+    make scan-shift SCAN_ODB=build/mie/cts/cts.odb SCAN_CHAINS=build/mie/cts/scan_chains.txt
+
+Not run: routing and later stages on this database, and timing in shift mode.
+The stale driver list is inferred from the stack traces, the driver counts of
+the small session and the resizer's source, and was not followed in a
+debugger.

@@ -87,7 +87,6 @@ proc leaf_nets {root_name} {
 # A macro clock pin loads as much as fifty flops, so each macro gets a buffer
 # of its own. It hangs on the net above the leaves whose driver is nearest,
 # beside that net's leaf buffers and with as long a wire to them.
-set macro_pin_names {}
 dict for {inst pins} $macro_clock_pins {
     lassign [lindex $pins 0] iterm root_name
     lassign [$iterm getAvgXY] found x y
@@ -122,7 +121,6 @@ dict for {inst pins} $macro_clock_pins {
         [lindex $pin 0] connect $parent
         lappend names [$inst getName]/[[[lindex $pin 0] getMTerm] getName]
     }
-    lappend macro_pin_names {*}$names
     set name [string map {. _} [$inst getName]]_clock
     set box [$inst getBBox]
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
@@ -171,78 +169,10 @@ while {abs($offset) > $step / 2 && $added < 20} {
 # holds with margin. Restitching before repair keeps most links within a leaf.
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
-# port budgets from the built tree
-read_sdc constraints/mie_func.sdc
-detailed_placement
-estimate_parasitics -placement
-
-# Register arrivals by clock and corner, the offset between the two clocks
-# and each macro clock pin against its clock's mean.
-proc clock_figures {stage macro_pins} {
-    set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
-    set means [dict create]
-    foreach corner {ss ff} {
-        foreach clock {clk_core clk_cfg} {
-            set times {}
-            dict for {pin corners} [dict get $arrivals $clock] {
-                lappend times [sta::time_sta_ui [dict get $corners $corner]]
-            }
-            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            dict set means $clock $corner $mean
-            puts [format "cts %s: %s at %s, %d registers, arrival mean %.1f min %.1f max %.1f ps" $stage $clock $corner \
-                [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-        }
-        puts [format "cts %s: clk_core after clk_cfg at %s by %.1f ps" $stage $corner \
-            [expr {[dict get $means clk_core $corner] - [dict get $means clk_cfg $corner]}]]
-    }
-    foreach name $macro_pins {
-        set pin [get_pins $name]
-        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-            dict for {corner time} $corners {
-                puts [format "cts %s: %s at %s %.1f ps from the mean" $stage $name $corner \
-                    [expr {[sta::time_sta_ui $time] - [dict get $means $clock $corner]}]]
-            }
-        }
-    }
-}
-
-# tree figures before repair
+# tree report
 report_cts
-clock_figures tree $macro_pin_names
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
-# repair: setup at the slow corner, hold at the fast one
-# repair_design skips nets held constant, and the scan enable tree has to meet
-# the slew limits in shift mode too. The hold margin covers the few
-# picoseconds that a block loses against its top level once timed flat.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
-# The kit's delay cells are freed for hold repair alone, since one of them
-# holds as long as two or three buffers.
-unset_dont_use HB*xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10
-set_dont_use $::env(DONT_USE_CELLS)
-
-detailed_placement
-check_placement -verbose
-global_connect
-
-# reports
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew capacitance fanout}
-clock_figures repaired $macro_pin_names
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
-report_design_area
-puts "cts: [llength [$block getInsts]] instances"
-
-write_db $::env(MIE_BUILD)/cts/cts.odb
+# The restitch edits the database directly, and the resizer keeps the drivers
+# it found before, among them those of any buffer the restitch removed. Repair
+# reads this database in a new session (cts_repair.tcl) to avoid them.
+write_db $::env(MIE_BUILD)/cts/tree.odb
