@@ -42,7 +42,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
+# delay cells for hold repair alone, as in the clock-tree stage
+unset_dont_use HB*xp67_ASAP7_75t_L
 repair_timing -hold -hold_margin 10
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
