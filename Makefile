@@ -55,5 +55,5 @@ signoff: eco views check-floorplan
 	MIE_ODB=$(FLOW_DIR)/eco/eco.odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
 	MIE_ODB=$(FLOW_DIR)/eco/eco.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
 	$(MAKE) xcheck
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/eco/eco.odb
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/eco/eco.odb SCAN_CHAINS=$(FLOW_DIR)/cts/scan_chains.txt
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)

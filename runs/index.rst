@@ -146,3 +146,11 @@ typical-only SRAM views and are estimates.
      -
      -
      - 13,171
+   * - ``cts-5``
+     - clock tree
+     - 0 (worst +0.3)
+     - 0
+     - +8.9
+     -
+     -
+     - 12,705
