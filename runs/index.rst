@@ -154,3 +154,19 @@ typical-only SRAM views and are estimates.
      -
      -
      - 12,705
+   * - ``cts-5``, new macro grid (in ``cts-5``)
+     - clock tree
+     - -1.8
+     - -1.8
+     - +9.4
+     -
+     -
+     - 12,636
+   * - ``route-3``
+     - detailed route (stopped in the second pass)
+     - +1.6
+     - 0
+     - -3.7
+     - 0
+     - 15,823 after the first pass
+     -
