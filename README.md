@@ -29,16 +29,18 @@ from a report, a review or a failing test.
 ## Targets and results
 
 Placement figures come from commit 304a8f5 (`make place`, and the CI
-rehearsal of commit e22f238), clock-tree figures from run cts-4 on the same
-placement (`runs/cts-2.rst`). Runs are listed in `runs/`. Routing is running
-on that clock-tree database (route-3) and has not finished, so no figure below
-rests on extracted parasitics, and every figure that rests on the SRAMs'
-typical-only views is an estimate.
+rehearsal of commit e22f238). Clock-tree figures come from run cts-4 on that
+placement (`runs/cts-2.rst`) and from run cts-5, whose clock-tree stage (commit
+7627748 on) restitches the scan chains by clock leaf and lets hold repair use
+delay cells (`runs/cts-5.rst`). Runs are listed in `runs/`. Routing has not
+finished on either database, so no figure below rests on extracted
+parasitics, and every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +74.7 ps at placement (ideal clocks); worst +3.9 ps after the clock tree and repair, +1.6 ps after repair on the global routes (estimated wires) | `make place`, `make cts`, `make route` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.3 ps after the clock tree, with 11,033 hold buffers; -3.7 ps on one scan input after repair on the global routes | `make cts`, `make route` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +74.7 ps at placement (ideal clocks); after the clock tree and repair (estimated wires) +3.9 ps in cts-4 and -1.8 ps on one SRAM input in cts-5; +1.6 ps after repair on the global routes of cts-4 | `make place`, `make cts`, `make route` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | after the clock tree +7.3 ps in cts-4 (11,033 hold buffers) and +9.4 ps in cts-5 (about 2,600 delay cells); -3.7 ps on one scan input after repair on the global routes of cts-4 | `make cts`, `make route` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; the crossings check passes with the clocks declared related | `constraints/mie_func.sdc` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; early sign-off `sdc` passes | `make test-early` |
 | modes func and shift (200 MHz) | both constrained | both SDCs; early sign-off passes in both | `make test-early` |
@@ -62,16 +64,17 @@ two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 constraints by mode, and the flow through the clock tree on the designed
 floorplan with scan, clock gates and bit slices.
 
-Open: detailed routing (route-3 runs on the cts-4 database, after route-2
-stopped on SRAM pins that lay off the M4 tracks), then GDS, the ECO stage, the
-hand-off views and a full `signoff run`. `make signoff` builds all of them
-and runs the project's checks on the ECO stage's database. The hold buffers
-on the scan links (17% of the instances) slow routing down. Restitching the
-chains by clock leaf after the tree and letting hold repair use the kit's
-delay cells cut them to about 2,600 delay cells (run cts-5, on branch
-`holdfix`), but that run leaves one setup miss of 1.8 ps and has not been
-routed. The block is not signed off. `signoff/pending` lists the open items,
-and `runs/mutants.rst` the mutant survivors of the seeded draws.
+Open: detailed routing, then GDS, the ECO stage, the hand-off views and a full
+`signoff run`. `make signoff` builds all of them and runs the project's checks
+on the ECO stage's database. Route-2 stopped on SRAM pins that lay off the M4
+tracks, which the floorplan now avoids. Route-3, on the cts-4 database with
+11,033 hold buffers (17% of the instances), needed 56 minutes for its first
+pass of detailed routing and left 15,823 violations, and was stopped in its
+second pass. Routing now runs on the cts-5 database (route-4), with 58,090
+instances, whose clock-tree stage leaves one setup miss of 1.8 ps at an SRAM
+input for the route stage's repair. The block is not signed off.
+`signoff/pending` lists the open items, and `runs/mutants.rst` the mutant
+survivors of the seeded draws.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
