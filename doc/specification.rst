@@ -656,6 +656,15 @@ file), so chain 7 has about 360 flops and each ``clk_core`` chain about 790,
 and one load takes about 4 us at 200 MHz. ``scan_en`` opens all clock gates
 through their test enable.
 
+The synthesized design has 8,730 flops, 337 of them on ``clk_cfg``, so chain 7
+holds 337 flops and each ``clk_core`` chain 1,199, and one load takes 1,199
+shift cycles (6 us). Placement stitches the chains by location. Once the clock
+trees are built, each chain is stitched again in the same area, flop by flop
+along the leaves of the tree, so that neighbours on a chain share a leaf clock
+buffer. A QN to SI link between two leaves has no logic to absorb their skew,
+and without the second stitching about 11,000 hold buffers were needed on such
+links at the fast corner.
+
 
 Floorplan
 ---------
