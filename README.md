@@ -52,7 +52,7 @@ estimate.
 | sliced registers within 2 um of their sites | every one | 768 of 768 within 2 um after placement and repair | `scripts/check_slices.tcl` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
 | cells | about 50,000 | 49,274 placed (49,686 synthesized), LANES = 3 | `make place` |
-| equivalence and crossings | sign-off | equiv, rtl, structure, crossings and gate simulation pass on the clock-tree database of commit bb81c23 | `signoff run --only logic,gatesim` |
+| equivalence and crossings | sign-off | equiv, rtl, structure, crossings and gate simulation pass on the cts-5 clock-tree database (commit 7627748), as do the placement, macro and grid checks | `signoff run --only logic,gatesim,placement,macros,grid` on that database |
 | static IR drop | 2% per rail | not run | |
 | DRC, LVS, routed timing, power | sign-off | not run | |
 
