@@ -170,3 +170,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 15,823 after the first pass
      -
+   * - ``route-4``
+     - detailed route (stopped in the second pass)
+     - -0.53
+     -
+     - +9.74
+     - 0
+     - 13,890 after the first pass
+     - 12,636 before routing

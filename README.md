@@ -33,14 +33,14 @@ rehearsal of commit e22f238). Clock-tree figures come from run cts-4 on that
 placement (`runs/cts-2.rst`) and from run cts-5, whose clock-tree stage (commit
 7627748 on) restitches the scan chains by clock leaf and lets hold repair use
 delay cells (`runs/cts-5.rst`). Runs are listed in `runs/`. Routing has not
-finished on either database, so no figure below rests on extracted
-parasitics, and every figure that rests on the SRAMs' typical-only views is an
+finished on either database (route-3, route-4), so no figure below rests on
+extracted parasitics, and every figure that rests on the SRAMs' typical-only views is an
 estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +74.7 ps at placement (ideal clocks); after the clock tree and repair (estimated wires) +3.9 ps in cts-4 and -1.8 ps on one SRAM input in cts-5; +1.6 ps after repair on the global routes of cts-4 | `make place`, `make cts`, `make route` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | after the clock tree +7.3 ps in cts-4 (11,033 hold buffers) and +9.4 ps in cts-5 (about 2,600 delay cells); -3.7 ps on one scan input after repair on the global routes of cts-4 | `make cts`, `make route` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +74.7 ps at placement (ideal clocks); after the clock tree and repair (estimated wires) +3.9 ps in cts-4 and -1.8 ps on one SRAM input in cts-5; after repair on the global routes +1.6 ps (route-3) and -0.53 ps (route-4) | `make place`, `make cts`, `make route` |
+| hold at FF, 8 ps uncertainty | slack >= 0 | after the clock tree +7.3 ps in cts-4 (11,033 hold buffers) and +9.4 ps in cts-5 (about 2,600 delay cells); after repair on the global routes -3.7 ps on one scan input (route-3) and +9.74 ps (route-4) | `make cts`, `make route` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; the crossings check passes with the clocks declared related | `constraints/mie_func.sdc` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; early sign-off `sdc` passes | `make test-early` |
 | modes func and shift (200 MHz) | both constrained | both SDCs; early sign-off passes in both | `make test-early` |
@@ -67,14 +67,18 @@ floorplan with scan, clock gates and bit slices.
 Open: detailed routing, then GDS, the ECO stage, the hand-off views and a full
 `signoff run`. `make signoff` builds all of them and runs the project's checks
 on the ECO stage's database. Route-2 stopped on SRAM pins that lay off the M4
-tracks, which the floorplan now avoids. Route-3, on the cts-4 database with
-11,033 hold buffers (17% of the instances), needed 56 minutes for its first
-pass of detailed routing and left 15,823 violations, and was stopped in its
-second pass. Routing now runs on the cts-5 database (route-4), with 58,090
-instances, whose clock-tree stage leaves one setup miss of 1.8 ps at an SRAM
-input for the route stage's repair. The block is not signed off.
-`signoff/pending` lists the open items, and `runs/mutants.rst` the mutant
-survivors of the seeded draws.
+tracks, which the floorplan now avoids. Route-3 (cts-4 database, 66,487
+instances) and route-4 (cts-5 database, 58,090 instances) each needed 56
+minutes at 8 threads for the first pass of detailed routing and left 15,823
+and 13,890 violations, mostly on M2 to M4. Both were stopped in their second
+pass, so no routed database exists yet (`runs/route-3.rst`,
+`runs/route-4.rst`). A lower placement density is the next thing to judge.
+The block is not signed off. `signoff/pending` lists the open items, and
+`runs/mutants.rst` the mutant survivors of the seeded draws.
+
+`flow/scripts/scan_restitch.tcl` repeats the serpentine ordering of
+`flow/scripts/scan_stitch.tcl` with a wider band. The two are to become one
+procedure at the next change of either stage.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
@@ -89,7 +93,7 @@ It runs the reference model's tests, `signoff run signoff/mie.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and
 the flow through placement with its floorplan, slice and Vt checks, a scan
 shift through every chain of the placed netlist, and `signoff run --early` on
-the placed database. It took 22 minutes in a clean clone with an empty HOME.
+the placed database. It took 22 to 28 minutes in a clean clone with an empty HOME.
 Other targets: `make model` (Murphi models, outside CI, about 3 minutes),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make views`, `make signoff`. The flow reruns a stage
