@@ -109,9 +109,11 @@ use and the IR approach were checked and found sound.
        with the sign-off figure (46%).
      - minor
      - Utilization is counted as sign-off counts it, over the whole core.
-     - ``scripts/check_floorplan.tcl`` (46.03% at the floorplan); the
-       comparison with the ``utilisation_pct`` of a full ``signoff`` run is
-       still open, since no full run has been made
+     - ``scripts/check_floorplan.tcl`` (46.09% at the floorplan). The
+       sign-off placement check, run on the cts-5 clock-tree database,
+       counts 51.57% by the same rule once the tree and repair cells are in.
+       Its figure for the starting netlist, and for a routed database, has
+       not been taken
    * - R11
      - P names both the lane sum and the pad.
      - minor
