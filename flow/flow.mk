@@ -8,7 +8,7 @@ OPENROAD_RUN := openroad -no_init -no_splash -exit -threads 4
 export MIE_BUILD := $(FLOW_DIR)
 export FLOW_SCRIPTS
 
-HOOKS := $(wildcard $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl slices.tcl))
+HOOKS := $(wildcard $(addprefix flow/scripts/,scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl))
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk constraints/mie_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/mie.v flow/config.mk $(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl) $(HOOKS)

@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 8
 STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN)
 VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc)
 
-CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_restitch.tcl)
+CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl)
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)

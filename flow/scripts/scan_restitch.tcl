@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 set block [ord::get_db_block]
 
 proc restitch_center {inst} {
@@ -159,43 +161,17 @@ proc restitch_order {flops start} {
     foreach flop $flops {
         dict lappend leaves [lindex $flop 3] $flop
     }
-    set centers [restitch_centers $leaves]
-    set xs [lmap center $centers {lindex $center 1}]
-    set ys [lmap center $centers {lindex $center 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
-    set band [expr {sqrt(3.0 * $width * $height / [llength $centers])}]
-    set band [expr {min(max($band, 1000.0), 40000.0)}]
-    if {$width >= $height} {
-        set along 1
-        set across 2
-        set origin [tcl::mathfunc::min {*}$xs]
-    } else {
-        set along 2
-        set across 1
-        set origin [tcl::mathfunc::min {*}$ys]
-    }
-    set keyed {}
-    foreach center $centers {
-        set index [expr {int(([lindex $center $along] - $origin) / $band)}]
-        set position [lindex $center $across]
-        if {$index % 2} {
-            set position [expr {-$position}]
-        }
-        lappend keyed [list $index $position {*}$center]
-    }
-    set keyed [lsort -real -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
+    set centers [scan_serpentine [restitch_centers $leaves] 40000.0]
     lassign $start x y
-    set first [lindex $keyed 0]
-    set last [lindex $keyed end]
-    if {abs([lindex $last 3] - $x) + abs([lindex $last 4] - $y) < abs([lindex $first 3] - $x) + abs([lindex $first 4] - $y)} {
-        set keyed [lreverse $keyed]
+    set first [lindex $centers 0]
+    set last [lindex $centers end]
+    if {abs([lindex $last 1] - $x) + abs([lindex $last 2] - $y) < abs([lindex $first 1] - $x) + abs([lindex $first 2] - $y)} {
+        set centers [lreverse $centers]
     }
 
     set order {}
-    foreach item $keyed {
-        foreach flop [restitch_walk [dict get $leaves [lindex $item 2]] $x $y] {
+    foreach center $centers {
+        foreach flop [restitch_walk [dict get $leaves [lindex $center 0]] $x $y] {
             lappend order [lindex $flop 0]
             set x [lindex $flop 1]
             set y [lindex $flop 2]

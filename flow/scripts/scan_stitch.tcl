@@ -1,4 +1,5 @@
 set_thread_count 4
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 set block [ord::get_db_block]
 set core_chains 7
@@ -48,37 +49,6 @@ proc scan_clock_root {iterm} {
 proc scan_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# serpentine through bands across the short side of the group's box
-proc scan_serpentine {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
-    set band [expr {sqrt(3.0 * $width * $height / [llength $items])}]
-    set band [expr {min(max($band, 1000.0), 20000.0)}]
-    if {$width >= $height} {
-        set along 1
-        set across 2
-        set origin [tcl::mathfunc::min {*}$xs]
-    } else {
-        set along 2
-        set across 1
-        set origin [tcl::mathfunc::min {*}$ys]
-    }
-    set keyed {}
-    foreach item $items {
-        set index [expr {int(([lindex $item $along] - $origin) / $band)}]
-        set position [lindex $item $across]
-        if {$index % 2} {
-            set position [expr {-$position}]
-        }
-        lappend keyed [list $index $position [lindex $item 0]]
-    }
-    set keyed [lsort -real -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    return [lmap item $keyed {lindex $item 2}]
 }
 
 proc scan_port {block name} {
@@ -187,7 +157,7 @@ puts $report "# every link is QN to SI, so the data inverts at each stage"
 
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     lassign [lindex $chains $chain] clock items
-    set order [scan_serpentine $items]
+    set order [lmap item [scan_serpentine $items 20000.0] {lindex $item 0}]
 
     # start next to scan_in
     set input_port [scan_port $block "scan_in\[$chain\]"]

@@ -76,10 +76,6 @@ pass, so no routed database exists yet (`runs/route-3.rst`,
 The block is not signed off. `signoff/pending` lists the open items, and
 `runs/mutants.rst` the mutant survivors of the seeded draws.
 
-`flow/scripts/scan_restitch.tcl` repeats the serpentine ordering of
-`flow/scripts/scan_stitch.tcl` with a wider band. The two are to become one
-procedure at the next change of either stage.
-
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
 
