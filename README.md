@@ -34,8 +34,8 @@ placement (`runs/cts-2.rst`) and from run cts-5, whose clock-tree stage (commit
 7627748 on) restitches the scan chains by clock leaf and lets hold repair use
 delay cells (`runs/cts-5.rst`). Runs are listed in `runs/`. Routing has not
 finished on either database (route-3, route-4), so no figure below rests on
-extracted parasitics, and every figure that rests on the SRAMs' typical-only views is an
-estimate.
+extracted parasitics, and every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -44,12 +44,12 @@ estimate.
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; the crossings check passes with the clocks declared related | `constraints/mie_func.sdc` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; early sign-off `sdc` passes | `make test-early` |
 | modes func and shift (200 MHz) | both constrained | both SDCs; early sign-off passes in both | `make test-early` |
-| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain of the placed netlist passes | `make check-floorplan`, `make scan-shift` |
+| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed netlist and on the cts-5 netlist with its restitched chains | `make check-floorplan`, `make scan-shift` |
 | outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um, 1.397, 46.09%, frozen | `make check-floorplan` |
 | keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or wire in it | `make check-floorplan` |
 | pin edges, macro orientation, layers M2 to M7 | as planned | all pass | `make check-floorplan` |
-| SLVT share | at most 32% | 0.01% of the placed cells | `scripts/check_vt.tcl` |
-| sliced registers within 2 um of their sites | every one | 768 of 768 within 2 um after placement and repair | `scripts/check_slices.tcl` |
+| SLVT share | at most 32% | 0.01% of the placed cells, 0.04% after the cts-5 clock tree | `scripts/check_vt.tcl` |
+| sliced registers within 2 um of their sites | every one | 768 of 768 within 2 um after placement and repair, and after the cts-5 clock tree | `scripts/check_slices.tcl` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
 | cells | about 50,000 | 49,274 placed (49,686 synthesized), LANES = 3 | `make place` |
 | equivalence and crossings | sign-off | equiv, rtl, structure, crossings and gate simulation pass on the cts-5 clock-tree database (commit 7627748), as do the placement, macro and grid checks | `signoff run --only logic,gatesim,placement,macros,grid` on that database |
