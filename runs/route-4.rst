@@ -67,6 +67,13 @@ violation count of the first pass.
 A CI rehearsal with 8 jobs shared the machine from 10% to 60% of the first
 pass, so its time there may be a little long.
 
-The second pass had started when the session's time ran out, and the run was
-stopped. Not measured: routed timing, DRC after the last pass, antennas, GDS,
+The second pass reached half of its work in 44 minutes with 10,225 violations
+open (route-3: 11,752 at the same point after 42 minutes), and the run was
+stopped there, since it could not have ended in the time left::
+
+    Completing 50% with 10225 violations.
+    elapsed time = 00:44:21, memory = 24154.84 (MB).
+
+A placement and clock-tree rerun that checked a change of the scan scripts
+also shared the machine during this pass. Not measured: routed timing, DRC after the last pass, antennas, GDS,
 and everything in sign-off that needs a routed database.
