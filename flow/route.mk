@@ -1,22 +1,26 @@
 # clock tree, routing, GDS, hand-off views and the ECO stage
 
 ROUTE_THREADS ?= 8
+# last pass of detailed routing
+ROUTE_END_ITER ?= 64
 
-STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN)
+STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD_RUN)
 VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc)
 
 CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl)
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl)
-ROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
+GROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl groute.tcl)
+ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
 VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
 	$(addprefix flow/scripts/,setup.tcl views.tcl)
 ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl gds.tcl)
 
-.PHONY: cts route final views eco
+.PHONY: cts groute route final views eco
 
 cts: $(FLOW_DIR)/cts/cts.odb
+groute: $(FLOW_DIR)/route/grt.odb
 route: $(FLOW_DIR)/route/route.odb
 final: $(FLOW_DIR)/route/final.gds
 views: $(VIEW_FILES)
@@ -41,7 +45,17 @@ $(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/repair.sha
 		|| (tail -20 $(@D)/cts.log; exit 1)
 	@cat $(@D)/time.txt
 
-# global and detailed routing
+# global routing and repair on its routes
+$(FLOW_DIR)/route/groute.sha: $(GROUTE_INPUTS) FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/route/grt.odb: $(FLOW_DIR)/route/groute.sha
+	env time -f "groute: %e s" -o $(@D)/groute_time.txt \
+	$(STAGE_RUN) flow/scripts/groute.tcl > $(@D)/groute.log 2>&1 \
+		|| (tail -20 $(@D)/groute.log; exit 1)
+	@cat $(@D)/groute_time.txt
+
+# detailed routing, antennas and fill
 $(FLOW_DIR)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
 	$(update_stamp)
 

@@ -87,6 +87,18 @@ dict for {name pins} [net_pins] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $eco_dir/drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+set_thread_count 4
+if {[check_antennas -report_file $eco_dir/antenna.rpt] > 0} {
+    error "eco: antenna violations after rerouting"
+}
+if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+}
+
+# filler and decap after routing, as in the route stage
 set fillers {}
 foreach vt $::env(ASAP7_USE_VT) {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -96,17 +108,6 @@ foreach vt $::env(ASAP7_USE_VT) {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco_dir/drc.rpt \
-    -droute_end_iter 64 -verbose 1
-set_thread_count 4
-if {[check_antennas -report_file $eco_dir/antenna.rpt] > 0} {
-    error "eco: antenna violations after rerouting"
-}
-if {![design_is_routed]} {
-    error "eco: unrouted nets remain"
-}
 
 set markers 0
 set report [open $eco_dir/drc.rpt]

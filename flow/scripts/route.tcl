@@ -1,69 +1,44 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-read_db $::env(MIE_BUILD)/cts/cts.odb
+# detailed routing on the global routes of groute.tcl, whose guides the
+# database keeps
+read_db $::env(MIE_BUILD)/route/grt.odb
 set block [ord::get_db_block]
 set route_dir $::env(MIE_BUILD)/route
 
-# wire parasitics
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 set ::clock_tree_built 1
 read_sdc constraints/mie_func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# global routing
-# M8 and M9 carry only the supply mesh. At the kit's uniform adjustment of
-# 0.25, M2 and M3 came out 39% used and M4 to M7 6 to 22%, and detailed
-# routing had not finished its first pass after 1 h 45 min (4 threads).
-# Higher adjustments on M2 and M3 push the global routes up to the layers
-# that are free; the closing notes of the sign-off tool report that this
-# halved detailed routing on two other kits. Detailed routing computes its own pin access
-# after fillers go in, so none is computed here.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
-global_route -congestion_report_file $route_dir/congestion.rpt -verbose
+# detailed routing
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $route_dir/drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+set_thread_count 4
 
-# repair on global routes
-# The nets that repair and legalization change are routed again afterwards.
-# Opening the incremental route ahead of repair_timing made the router count
-# an edge's usage below zero (GRT-0228), so it opens after the repair.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-# scan_en is freed for repair_design, which skips nets held constant
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
-# delay cells for hold repair alone, as in the clock-tree stage
-unset_dont_use HB*xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
-check_placement -verbose
+# antennas
+# The kit's technology LEF has no antenna rules, so none are found here.
+set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -output_drc $route_dir/drc.rpt \
+        -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+    set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
+}
 
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_wns
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+if {![design_is_routed]} {
+    error "route: unrouted nets remain"
+}
 
 # filler and decap
-# They go in before detailed routing, so the router sees the decaps' M1. A gap
-# takes the threshold voltage of its neighbours, so every flavour in use has
-# its own fillers.
+# They go in after detailed routing, as in the stock flow, and the router
+# holds less in memory without them. Placed ahead of it (route-4), the first
+# pass took as long as without them (route-5). The routes start on M2, and the
+# decaps' M1 lies inside their own outline. A gap takes the threshold voltage
+# of its neighbours, so every flavour in use has its own fillers.
 set fillers {}
 foreach vt $::env(ASAP7_USE_VT) {
     foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -73,26 +48,6 @@ foreach vt $::env(ASAP7_USE_VT) {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-
-# detailed routing
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $route_dir/drc.rpt \
-    -droute_end_iter 64 -verbose 1
-set_thread_count 4
-
-# antennas
-# The kit's technology LEF has no antenna rules, so none are found here.
-set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
-if {$antenna_nets > 0} {
-    repair_antennas
-    detailed_route -output_drc $route_dir/drc.rpt \
-        -droute_end_iter 64 -verbose 1
-    set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
-}
-
-if {![design_is_routed]} {
-    error "route: unrouted nets remain"
-}
 
 # figures
 set markers 0
