@@ -41,7 +41,7 @@ export TAP_DISTANCE = 25
 
 # placement
 # target density is the floorplan's free-area utilization plus this margin
-export PLACE_DENSITY_MARGIN = 0.20
+export PLACE_DENSITY_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = M2

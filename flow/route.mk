@@ -1,6 +1,6 @@
 # clock tree, routing, GDS, hand-off views and the ECO stage
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
 # last pass of detailed routing
 ROUTE_END_ITER ?= 64
 
