@@ -4,6 +4,7 @@
 # make model      Murphi models of the counter cache protocol and pipelines (outside CI)
 # make signoff    every stage to GDS, the full sign-off run and the project's own checks
 # make views      hand-off views
+# SIGNOFF_FLAGS   extra flags of the full sign-off run, such as --record
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -56,4 +57,4 @@ signoff: eco views check-floorplan
 	MIE_ODB=$(FLOW_DIR)/eco/eco.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/eco/eco.odb SCAN_CHAINS=$(FLOW_DIR)/cts/scan_chains.txt
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
