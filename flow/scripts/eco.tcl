@@ -17,12 +17,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # parasitics
-# The kit has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
+# The route stage's extraction is read back, not redone here. With an
+# extraction in this session, which drops the router's patches from the
+# wires, detailed routing met
+# 673,421 violations at 30% of its first pass on the 734 nets of a 26-cell
+# hold repair (route-6). The kit has one set of extraction rules, which serves
+# both corners.
 foreach corner {ss ff} {
-    read_spef -corner $corner $eco_dir/routed.spef
+    read_spef -corner $corner $::env(MIE_BUILD)/route/final.spef
 }
 
 report_worst_slack -max
