@@ -178,3 +178,35 @@ typical-only SRAM views and are estimates.
      - 0
      - 13,890 after the first pass
      - 12,636 before routing
+   * - ``place-6``, target density 0.50
+     - detailed route, first pass (stopped)
+     - +0.17
+     - 0
+     - +9.83
+     - 0
+     - 
+     - 12,699 after the clock tree
+   * - ``place-7``, padded cells (not adopted)
+     - detailed route, first pass (stopped)
+     - -5.66
+     - -23.4
+     - +6.59
+     - 0
+     -
+     - 12,699 after the clock tree
+   * - ``route-5``, fillers after routing
+     - detailed route, first pass (stopped)
+     - -0.53
+     -
+     - +9.74
+     - 0
+     -
+     - 12,636 before routing
+   * - ``route-6`` (on ``place-6``)
+     - routed, extracted (``make final``)
+     - +1.91
+     - 0
+     - -7.62
+     - 0
+     - 0 router violations
+     - 12,712

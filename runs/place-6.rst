@@ -1,4 +1,4 @@
-Lower placement density, and cell padding (place-5, place-6)
+Lower placement density, and cell padding (place-6, place-7)
 ============================================================
 
 Two placements of the frozen netlist, each taken through the clock tree, the
@@ -6,7 +6,7 @@ global-route stage and the start of detailed routing at 8 threads, to judge
 them against route-4 and route-5 by the router's first pass. Both started from
 the floorplan of commit 8f4e87a.
 
-place-5: target density 0.50
+place-6: target density 0.50
 ----------------------------
 
 ``PLACE_DENSITY_MARGIN`` 0.08 in place of 0.20, so that the placer's target
@@ -21,7 +21,7 @@ density is 0.50 over rows that the cells fill to 42%, in place of 0.62.
   16.2, 6.8). Repair on the global routes started from -26.0 ps of setup and
   ended at +0.17 ps of setup and +9.83 ps of hold.
 
-place-6: one site of padding on each side of every cell
+place-7: one site of padding on each side of every cell
 -------------------------------------------------------
 
 A trial on a branch of its own: every cell padded by one site (54 nm) on each
@@ -39,7 +39,7 @@ First pass of detailed routing
 
 ::
 
-    progress   route-5 (0.62)        place-5 (0.50)        place-6 (padded)
+    progress   route-5 (0.62)        place-6 (0.50)        place-7 (padded)
     pin access 00:05:53              00:03:56              00:00:13
     10%        00:01:47              00:01:21              00:01:19
     20%        00:04:08              00:03:17              00:03:10
@@ -49,13 +49,13 @@ First pass of detailed routing
     60%        00:18:43  5326        00:12:39  5224
     80%                              00:22:52  7489
 
-The place-6 run shared the machine with place-5 from place-5's 60% on, and
+The place-7 run shared the machine with place-6 from place-6's 60% on, and
 both were stopped after these points to free the memory (34 GB in use). The
 padding cut pin access to seconds, because cells that no longer abut share
-their access patterns, but the first pass kept place-5's pace with 10% more
+their access patterns, but the first pass kept place-6's pace with 10% more
 violations at the first count, and setup after repair was 5.8 ps worse. The
 lower density took the first half of the pass from 15 to 10 minutes with 11%
 fewer violations at the first count and better setup, so it was adopted
-(commit 761979c), and routing restarted on it at 14 threads (route-6).
+(commit 761979c, whose message calls this run place-5), and routing restarted on it at 14 threads (route-6).
 
 Not measured: either trial's first pass to its end, and a density below 0.50.

@@ -23,7 +23,7 @@ route-4, made its first pass slow. They did not. Pin access took 5 min 53 s
 
 Memory at 30% was 15.0 GB against 17.2 GB with the fillers in. The run was
 stopped at 70% of the first pass, to give the machine to the lower-density
-placement of place-5. The fillers stay after detailed routing, as in the stock
+placement of place-6. The fillers stay after detailed routing, as in the stock
 flow.
 
 Not measured: anything after the first pass.

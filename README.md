@@ -12,11 +12,14 @@ ASAP7 at 1.125 GHz (889 ps), with about 49,300 standard cells, two
 `fakeram_256x128` counter banks and four `fakeregfile_128x64` accumulator
 banks.
 
-![placed design](doc/images/mie_placed.png)
+![routed design](doc/images/mie_routed.png)
 
-The picture is the placed database of commit 304a8f5 (`make place`): macros
-blue, flip-flops green, the bit-slice registers orange, clock gates red, the
-northeast keep-out outlined in red. `scripts/layout_picture.py` draws it.
+The picture is the routed layout of run route-6 (commit 761979c, `make final`,
+`route/final.gds`): signal wires on M2 red, M3 green and M4 blue, with the M2
+supply rails red where no signal covers them; the six macros are white and the
+northeast keep-out is empty. `scripts/routed_picture.py` draws it. The placed
+database of the same run, with macros, flops, bit slices and clock gates, is
+in `doc/images/mie_placed.png` (`scripts/layout_picture.py`).
 
 ## RTL freeze
 
@@ -28,53 +31,59 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Placement figures come from commit 304a8f5 (`make place`, and the CI
-rehearsal of commit e22f238). Clock-tree figures come from run cts-4 on that
-placement (`runs/cts-2.rst`) and from run cts-5, whose clock-tree stage (commit
-7627748 on) restitches the scan chains by clock leaf and lets hold repair use
-delay cells (`runs/cts-5.rst`). Runs are listed in `runs/`. Routing has not
-finished on either database (route-3, route-4), so no figure below rests on
-extracted parasitics, and every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Figures come from run route-6 (commit 761979c for the flow, `runs/route-6.rst`):
+placement at a target density of 0.50 (`runs/place-6.rst`), the clock tree,
+detailed routing to zero router violations, and the route stage's database
+`route/final.odb`, extracted. The full sign-off run was made on that database
+(`signoff run signoff/mie.toml -D layout=route/final -j 6`, configuration of
+commit 3c1bd5c; verdict FAIL, since the pending list of the time did not yet
+name its failures, which `signoff/pending` now lists).
+The ECO stage, which repairs the one hold miss, was still routing when these
+figures were taken, so the ECO database has not been signed off. Every figure
+that rests on the SRAMs' typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +74.7 ps at placement (ideal clocks); after the clock tree and repair (estimated wires) +3.9 ps in cts-4 and -1.8 ps on one SRAM input in cts-5; after repair on the global routes +1.6 ps (route-3) and -0.53 ps (route-4) | `make place`, `make cts`, `make route` |
-| hold at FF, 8 ps uncertainty | slack >= 0 | after the clock tree +7.3 ps in cts-4 (11,033 hold buffers) and +9.4 ps in cts-5 (about 2,600 delay cells); after repair on the global routes -3.7 ps on one scan input (route-3) and +9.74 ps (route-4) | `make cts`, `make route` |
-| clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; the crossings check passes with the clocks declared related | `constraints/mie_func.sdc` |
-| port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; early sign-off `sdc` passes | `make test-early` |
-| modes func and shift (200 MHz) | both constrained | both SDCs; early sign-off passes in both | `make test-early` |
-| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed netlist and on the cts-5 netlist with its restitched chains | `make check-floorplan`, `make scan-shift` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | met in both modes at SS, TT and FF in the full run; +1.91 ps at SS in the route stage's own report, at an SRAM data input | `signoff run`, `make final` |
+| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses, by 8.9 to 12.4 ps in both modes and all three corners: `cph_pad_valid` to `u_finalize.pad_pending`; the ECO stage's repair is not yet signed off | `signoff run` |
+| clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
+| port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
+| modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
+| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the routed netlist | `make scan-shift` |
 | outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um, 1.397, 46.09%, frozen | `make check-floorplan` |
 | keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or wire in it | `make check-floorplan` |
 | pin edges, macro orientation, layers M2 to M7 | as planned | all pass | `make check-floorplan` |
-| SLVT share | at most 32% | 0.01% of the placed cells, 0.04% after the cts-5 clock tree | `scripts/check_vt.tcl` |
-| sliced registers within 2 um of their sites | every one | 768 of 768 within 2 um after placement and repair, and after the cts-5 clock tree | `scripts/check_slices.tcl` |
+| SLVT share | at most 32% | 0.11% of the routed database's cells | `scripts/check_vt.tcl` |
+| sliced registers within 2 um of their sites | every one | 768 of 768 on the routed database | `scripts/check_slices.tcl` |
+| no unknown control output after reset | none | 12 control outputs known in all 915 cycles | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
-| cells | about 50,000 | 49,274 placed (49,686 synthesized), LANES = 3 | `make place` |
-| equivalence and crossings | sign-off | equiv, rtl, structure, crossings and gate simulation pass on the cts-5 clock-tree database (commit 7627748), as do the placement, macro and grid checks | `signoff run --only logic,gatesim,placement,macros,grid` on that database |
-| static IR drop | 2% per rail | not run | |
-| DRC, LVS, routed timing, power | sign-off | not run | |
+| cells | about 50,000 | 54,616 standard cells after routing (8,664 um2, without fill, decap and taps) | `make final` |
+| equivalence, LVS, routing | sign-off | equiv, LVS and routing (no router marker, open or short) pass on the routed database | `signoff run` |
+| static IR drop | 2% per rail | 3.65% on VDD and 3.58% on VSS, worst at an accumulator SRAM's pins | `signoff run` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 73.8 mW, of which 49.1 mW in the SRAMs' views | `signoff run` |
+| clock tree | sign-off | skew 119.6 ps, clock slew 45.7 ps; port-register skew 60.7 ps at SS against 44.5 ps (25 of 1,274 port registers over) | `signoff run` |
+| utilization | as sign-off counts it | 51.88% of the core on the routed database | `signoff run` |
 
 ## Status
 
 Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 (ten runs, all passing, with coverage and mutants above their bars), the
-constraints by mode, and the flow through the clock tree on the designed
-floorplan with scan, clock gates and bit slices.
+constraints by mode, and the flow to a routed GDS on the designed floorplan
+with scan, clock gates and bit slices: detailed routing ended with no router
+violation after 2 h 59 min at 14 threads (route-6).
 
-Open: detailed routing, then GDS, the ECO stage, the hand-off views and a full
-`signoff run`. `make signoff` builds all of them and runs the project's checks
-on the ECO stage's database. Route-2 stopped on SRAM pins that lay off the M4
-tracks, which the floorplan now avoids. Route-3 (cts-4 database, 66,487
-instances) and route-4 (cts-5 database, 58,090 instances) each needed 56
-minutes at 8 threads for the first pass of detailed routing and left 15,823
-and 13,890 violations, mostly on M2 to M4. Both were stopped in their second
-pass, so no routed database exists yet (`runs/route-3.rst`,
-`runs/route-4.rst`). A lower placement density is the next thing to judge.
-The block is not signed off. `signoff/pending` lists the open items, and
-`runs/mutants.rst` the mutant survivors of the seeded draws.
+Open, as listed in `signoff/pending` with their figures: one hold miss at a
+cipher-neighbor input, six scan ports without a port buffer, the port
+registers' skew at SS, the static IR drop at the accumulator SRAMs, and the
+recorded figures (`runs/signoff.csv`), which wait for a full run on the ECO
+database. Of the 34 checks of the full run, 24 passed, 5 failed (ir, slack,
+clocks, electrical, record) and 5 had nothing to judge. The ECO stage's hold repair had reached the
+rerouting of its 734 nets when these figures were taken; the hand-off views
+(`make views`) are built from the ECO database and have not been built yet.
+The ECO stage now reads the route stage's parasitics: with its own extraction
+in the same session, its rerouting met 673,421 violations. The block is not
+signed off. `runs/mutants.rst` lists the mutant survivors of the seeded draws.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
