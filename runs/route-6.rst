@@ -138,4 +138,21 @@ The project's own checks on ``route/final.odb``: slices 768 of 768 within
 2 um, SLVT 0.11% of cells, the four-state reset run passes, and the scan shift
 passes on all 8 chains (2,462 shift cycles).
 
-Not run: the hand-off views, which are built from the ECO database.
+Hand-off views
+--------------
+
+``make views`` builds from the ECO database, which did not exist yet, so
+``flow/scripts/views.tcl`` was run by hand on the route stage's database: the
+same script, with the Makefile's settings, ``MIE_BUILD`` pointing at a folder
+whose ``eco/eco.odb`` is ``route/final.odb``. Each session ended with status 0:
+
+- ``layout`` (about 2 minutes): ``mie.lef`` (186.3 x 133.38 um), ``mie.v``
+  without physical cells, ``mie.spef`` (55,127 nets), and both mode SDCs.
+- ``ss`` and ``ff`` (under 2 minutes each, one corner loaded in each):
+  ``mie_ss.lib`` and ``mie_ff.lib``, cell ``mie`` with 1,205 pins, written
+  from a copy of the SDC without ``set_driving_cell``. Their sessions report
+  setup +1.81 ps and hold +0.42 ps (SS), and setup +195.1 ps and hold
+  -30.36 ps (FF), with the ports undriven; sign-off's hold figure with the
+  SDC's drivers is -12.4 ps.
+
+Not checked: the views against a top-level use.

@@ -79,8 +79,10 @@ registers' skew at SS, the static IR drop at the accumulator SRAMs, and the
 recorded figures (`runs/signoff.csv`), which wait for a full run on the ECO
 database. Of the 34 checks of the full run, 24 passed, 5 failed (ir, slack,
 clocks, electrical, record) and 5 had nothing to judge. The ECO stage's hold repair had reached the
-rerouting of its 734 nets when these figures were taken; the hand-off views
-(`make views`) are built from the ECO database and have not been built yet.
+rerouting of its 734 nets when these figures were taken. `make views` builds
+the hand-off views from the ECO database; the same script was run by hand on
+the route stage's database and wrote the LEF, netlist, SPEF, both mode SDCs
+and the SS and FF Liberty views (`runs/route-6.rst`).
 The ECO stage now reads the route stage's parasitics: with its own extraction
 in the same session, its rerouting met 673,421 violations. The block is not
 signed off. `runs/mutants.rst` lists the mutant survivors of the seeded draws.
