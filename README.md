@@ -100,7 +100,7 @@ It runs the reference model's tests, `signoff run signoff/mie.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and
 the flow through placement with its floorplan, slice and Vt checks, a scan
 shift through every chain of the placed netlist, and `signoff run --early` on
-the placed database. It took 22 to 28 minutes in a clean clone with an empty HOME.
+the placed database. It took 22 to 31 minutes in a clean clone with an empty HOME.
 Other targets: `make model` (Murphi models, outside CI, about 3 minutes),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make views`, `make signoff`. The flow reruns a stage
