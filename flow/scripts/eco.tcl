@@ -303,8 +303,8 @@ global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 0} {1} {incr attempt} {
     set log $eco_dir/detailed_route_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $eco_dir/drc.rpt \
-            -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1}} message]} {
+    if {![catch {tee -file $log [list detailed_route -output_drc $eco_dir/drc.rpt \
+            -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]} message]} {
         break
     }
     set pins {}
