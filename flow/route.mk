@@ -8,14 +8,14 @@ STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREAD
 VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc)
 
 CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl)
-CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl)
+CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl ports.tcl)
 GROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl groute.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
 VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
 	$(addprefix flow/scripts/,setup.tcl views.tcl)
 ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
-	$(addprefix flow/scripts/,setup.tcl eco.tcl gds.tcl)
+	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
 
 .PHONY: cts groute route final views eco
 

@@ -24,6 +24,14 @@ read_sdc constraints/mie_func.sdc
 detailed_placement
 estimate_parasitics -placement
 
+# port buffers after the scan restitch, and port registers within their
+# limit of the mean clock arrival, ahead of repair
+source $::env(FLOW_SCRIPTS)/ports.tcl
+buffer_bare_ports cts
+balance_port_registers cts
+detailed_placement
+estimate_parasitics -placement
+
 # macro clock pins on their own buffers
 set macro_pin_names {}
 foreach inst [$block getInsts] {
