@@ -257,18 +257,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Only new and resized cells move in legalization: every other cell is
-# locked around it, so that the router keeps their wires.
+# locked around it, so that the router keeps their wires. A new cell keeps
+# one site clear on each side.
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
     }
 }
-puts "eco: [llength $locked] cells locked for legalization"
+puts "eco: [llength $locked] cells locked for legalization, [llength $changed] new or resized"
+set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -295,6 +302,52 @@ dict for {name pins} [net_pins] {
     }
 }
 puts "eco: $rerouted nets to route again"
+
+# The neighbors of a new cell in its row, up to four sites away, lose the
+# wires of their nets as well. Their pin vias and patches were placed beside
+# filler; kept, they met the new cells' pins in 748 M1 and 1,214 M2 spacing
+# violations that the router did not clear in two passes (first try of this
+# stage on route-6). Nets of more than 100 pins, the scan enable trunks, keep
+# their wires.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {4 * $site_width}]
+set spans [dict create]
+set is_changed [dict create]
+foreach inst $changed {
+    dict set is_changed $inst 1
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set neighbor_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $is_changed $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $spans [$box yMin]]} {
+        continue
+    }
+    foreach span [dict get $spans [$box yMin]] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] <= 100} {
+                    dict set neighbor_nets [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+set cleared 0
+dict for {name net} $neighbor_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: $cleared nets of the new cells' neighbors to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
 # The router can stop with DRT-1231 on a pin without an access point, on a
@@ -303,7 +356,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 0} {1} {incr attempt} {
     set log $eco_dir/detailed_route_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $eco_dir/drc.rpt \
+    if {![catch {tee -file $log [list detailed_route -output_drc $eco_dir/drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]} message]} {
         break
     }
