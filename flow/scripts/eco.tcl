@@ -350,6 +350,23 @@ dict for {name net} $neighbor_nets {
 puts "eco: $cleared nets of the new cells' neighbors to route again"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 
+# Non-default rules off
+# The tree builder gives the clock trees' nets a non-default rule of double
+# spacing. On the routed database the router read the existing clock wires
+# against it and found 1,590 M1 and M2 spacing violations to the supply
+# rails at the clock pins of 395 clock nets, which it did not clear in two
+# passes (second try of this stage on route-6). Those wires are the route
+# stage's, which met the rule in its own passes; the rule is dropped for the
+# ECO's routing, so that only the kit's spacing applies.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "eco: non-default rule taken off $ndr_nets nets"
+
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that the repair did not touch. That net loses its wires as well, and
 # routing starts again, at most four times.
