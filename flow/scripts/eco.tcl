@@ -194,7 +194,8 @@ puts "eco: non-default rule taken off $ndr_nets nets"
 
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that the repair did not touch. That net loses its wires as well, and
-# routing starts again, at most four times.
+# routing starts again, at most seven times: on route-6 it stopped on one pin
+# in the first pass and on another in the third.
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 0} {1} {incr attempt} {
     set log $eco_dir/detailed_route_$attempt.log
@@ -210,7 +211,7 @@ for {set attempt 0} {1} {incr attempt} {
             close $channel
         }
     }
-    if {$attempt >= 3 || ![llength $pins]} {
+    if {$attempt >= 6 || ![llength $pins]} {
         error "eco: detailed routing failed: $message"
     }
     foreach {line pin} $pins {
