@@ -119,8 +119,15 @@ proc buffer_bare_ports {stage} {
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set name ${stage}_port_[string map {[ _ ] _} [$port getName]]
-        insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
-            -buffer_name $name -net_name $name
+        # An input's buffer drives all of its loads; an output's buffer drives the
+        # port alone, so that logic on the same net keeps its driver.
+        if {[$port getIoType] eq "OUTPUT"} {
+            insert_buffer -load_pins [get_ports [$port getName]] -buffer_cell $port_buffer \
+                -location [list $x $y] -buffer_name $name -net_name $name
+        } else {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+                -buffer_name $name -net_name $name
+        }
         puts "$stage: port buffer on [$port getName]"
         incr buffered
     }
