@@ -815,12 +815,17 @@ Power
 -----
 
 The grid has M1 and M2 rails along the standard cell rows, M5 and M6 straps
-that also reach the macros' M4 power pins, M7 straps (0.544 um wide every
-21.6 um) that carry the M6 straps up to the mesh, and an M8 and M9 mesh. The block's
-supply pins are its M9 straps. The static IR drop must stay under 2% of the
-supply on each rail, with the macros at 4 mW (``fakeram_256x128``) and 2.5 mW
-(``fakeregfile_128x64``) at full rate, 18 mW for the six. This 2% is the
-block's own share, since the drops of the levels above add to it.
+(every 5.4 um) that also reach the macros' M4 power pins, M7 straps (0.544 um
+wide every 21.6 um) that carry the M6 straps up to the mesh, and an M8 and M9
+mesh (1.6 um wide every 7.2 um). Over each macro, a pair of M7 straps every
+5.4 um joins the M6 straps to M8. The block's supply pins are its M9 straps.
+The static IR drop must stay under 2% of the supply on each rail, with the
+macros at 4 mW (``fakeram_256x128``) and 2.5 mW (``fakeregfile_128x64``) at
+full rate, 18 mW for the six, as planned. This 2% is the block's own share,
+since the drops of the levels above add to it. The sign-off power analysis
+of the routed layout of run route-6 on the workload gives the macros' views 7.2 mW
+(``fakeram_256x128``) and 8.7 mW (``fakeregfile_128x64``), 49.1 mW for the
+six, and the grid is sized for those.
 
 LVT is the default threshold and the first Vt named in the flow, so flops and
 clock buffers are LVT. SLVT is used for timing repair and stays at or under 32%

@@ -210,3 +210,19 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 12,712
+   * - ``eco-1`` (ECO stage on ``route-6``)
+     - routed, extracted in the stage
+     - -155.94
+     - -19,231.5
+     - +7.05
+     - 
+     - 1,102 router violations
+     - 12,729
+   * - ``grid-1``, SRAM supply grid
+     - global route (``make groute``)
+     - -0.76
+     - -2.00
+     - +10.01
+     - 0
+     -
+     - 

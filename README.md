@@ -34,18 +34,17 @@ from a report, a review or a failing test.
 Figures come from run route-6 (commit 761979c for the flow, `runs/route-6.rst`):
 placement at a target density of 0.50 (`runs/place-6.rst`), the clock tree,
 detailed routing to zero router violations, and the route stage's database
-`route/final.odb`, extracted. The full sign-off run was made on that database
-(`signoff run signoff/mie.toml -D layout=route/final -j 6`, configuration of
-commit 3c1bd5c; verdict FAIL, since the pending list of the time did not yet
-name its failures, which `signoff/pending` now lists).
-The ECO stage, which repairs the one hold miss, was still routing when these
-figures were taken, so the ECO database has not been signed off. Every figure
-that rests on the SRAMs' typical-only views is an estimate.
+`route/final.odb`, extracted. Two full sign-off runs were made on that
+database (`signoff run signoff/mie.toml -D layout=route/final`): one with the
+configuration of commit 3c1bd5c, and one recorded (`--record`, commit
+1ed3cd7, `runs/signoff.csv`). The ECO stage's first database (`runs/eco-1.rst`)
+has 1,102 router violations and a setup miss, so it was not signed off.
+Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
 | clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | met in both modes at SS, TT and FF in the full run; +1.91 ps at SS in the route stage's own report, at an SRAM data input | `signoff run`, `make final` |
-| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses, by 8.9 to 12.4 ps in both modes and all three corners: `cph_pad_valid` to `u_finalize.pad_pending`; the ECO stage's repair is not yet signed off | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses, by 8.9 to 12.4 ps in both modes and all three corners: `cph_pad_valid` to `u_finalize.pad_pending`; the ECO stage's repair (eco-1) routed with 1,102 violations and is not signed off | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
@@ -59,9 +58,9 @@ that rests on the SRAMs' typical-only views is an estimate.
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
 | cells | about 50,000 | 54,616 standard cells after routing (8,664 um2, without fill, decap and taps) | `make final` |
 | equivalence, LVS, routing | sign-off | equiv, LVS and routing (no router marker, open or short) pass on the routed database | `signoff run` |
-| static IR drop | 2% per rail | 3.65% on VDD and 3.58% on VSS, worst at an accumulator SRAM's pins | `signoff run` |
+| static IR drop | 2% per rail | 3.65% on VDD and 3.58% on VSS, worst at an accumulator SRAM's pins; the grid now in `flow/scripts/pdn.tcl` gave 1.38% and 1.49% in a trial on the placed database (`runs/grid-1.rst`), not yet routed | `signoff run`, `scripts/ir_trial.tcl` |
 | DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 73.8 mW, of which 49.1 mW in the SRAMs' views | `signoff run` |
-| clock tree | sign-off | skew 119.6 ps, clock slew 45.7 ps; port-register skew 60.7 ps at SS against 44.5 ps (25 of 1,274 port registers over) | `signoff run` |
+| clock tree | sign-off | skew 119.6 ps, clock slew 45.7 ps; port-register skew 60.7 ps at SS against 44.5 ps (25 of 1,274 port registers over); the clock tree stage now delays the early port registers (30.2 ps at most on the estimated tree of the new grid's flow) | `signoff run`, `make cts` |
 | utilization | as sign-off counts it | 51.88% of the core on the routed database | `signoff run` |
 
 ## Status
@@ -75,17 +74,29 @@ violation after 2 h 59 min at 14 threads (route-6).
 
 Open, as listed in `signoff/pending` with their figures: one hold miss at a
 cipher-neighbor input, six scan ports without a port buffer, the port
-registers' skew at SS, the static IR drop at the accumulator SRAMs, and the
-recorded figures (`runs/signoff.csv`), which wait for a full run on the ECO
-database. Of the 34 checks of the full run, 24 passed, 5 failed (ir, slack,
-clocks, electrical, record) and 5 had nothing to judge. The ECO stage's hold repair had reached the
-rerouting of its 734 nets when these figures were taken. `make views` builds
-the hand-off views from the ECO database; the same script was run by hand on
-the route stage's database and wrote the LEF, netlist, SPEF, both mode SDCs
-and the SS and FF Liberty views (`runs/route-6.rst`).
-The ECO stage now reads the route stage's parasitics: with its own extraction
-in the same session, its rerouting met 673,421 violations. The block is not
-signed off. `runs/mutants.rst` lists the mutant survivors of the seeded draws.
+registers' skew at SS and the static IR drop at the accumulator SRAMs. In the
+recorded full run on the route stage's database, 24 of the 34 checks
+passed, ir, slack, clocks and electrical failed on those pending items,
+record failed only because the pending list still had a row for the missing
+record (removed since), and 5 had nothing to judge. The block is not signed
+off.
+
+Work on them, in the commits after route-6:
+
+- The ECO stage buffers bare ports, moves early and late port registers on
+  their clock leaves, repairs hold, legalizes with the other cells locked,
+  reroutes the changed nets and their neighbors' with the tree's
+  non-default rule off, and restarts routing after DRT-1231. Its first
+  database (eco-1, `runs/eco-1.rst`) ended with 1,102 router violations that
+  the router stopped working on, and a setup miss of 155.9 ps from a port
+  buffer put between a chain end and its functional loads, since fixed.
+  `make views` built every view from it; those views are not for hand-off.
+- The power grid has M7 straps of its own over the macros and M8 and M9
+  straps three times as dense (`runs/grid-1.rst`), and the clock tree
+  repair stage now buffers the scan ports and delays the early port
+  registers. The flow with these changes has reached global routing (no
+  overflow, setup -0.76 ps, hold +10.01 ps, before the output port buffer
+  fix); detailed routing of it has not been run.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
@@ -100,11 +111,14 @@ It runs the reference model's tests, `signoff run signoff/mie.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and
 the flow through placement with its floorplan, slice and Vt checks, a scan
 shift through every chain of the placed netlist, and `signoff run --early` on
-the placed database. It took 22 to 31 minutes in a clean clone with an empty HOME.
+the placed database. It took 22 to 31 minutes in a clean clone with an empty
+HOME.
 Other targets: `make model` (Murphi models, outside CI, about 3 minutes),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make views`, `make signoff`. The flow reruns a stage
-when the content of its inputs changes.
+when the content of its inputs changes. `ECO_DRY_RUN=1` stops the ECO
+stage's script before routing. `scripts/ir_trial.tcl` compares trial power
+grids on a placed database (not a sign-off check; see its header).
 
 Tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys,
