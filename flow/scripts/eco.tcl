@@ -196,35 +196,62 @@ puts "eco: non-default rule taken off $ndr_nets nets"
 # net that the repair did not touch. That net loses its wires as well, and
 # routing starts again, at most seven times: on route-6 it stopped on one pin
 # in the first pass and on another in the third.
+proc route_with_restarts {eco_dir label} {
+    for {set attempt 0} {1} {incr attempt} {
+        set log $eco_dir/detailed_route_${label}_$attempt.log
+        if {![catch {tee -file $log [list detailed_route -output_drc $eco_dir/drc.rpt -drc_report_iter_step 1 \
+                -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]} message]} {
+            return
+        }
+        set pins {}
+        foreach file [list $log $eco_dir/eco.log] {
+            if {![llength $pins] && [file exists $file]} {
+                set channel [open $file]
+                set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+                close $channel
+            }
+        }
+        if {$attempt >= 6 || ![llength $pins]} {
+            error "eco: detailed routing failed: $message"
+        }
+        foreach {line pin} $pins {
+            set iterm [db_iterm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is on no net"
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: the net of $pin ([[$iterm getNet] getName]) loses its wires"
+        }
+    }
+}
+
+proc router_markers {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no report $report"
+    }
+    set markers 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# The router can stop improving: on route-6 its passes 4 to 64 left the same
+# 1,102 violations. A new call of the router, with its own pin access and
+# first pass, cleared all of them in one pass, so it is called again, at
+# most twice, while violations remain.
 set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 0} {1} {incr attempt} {
-    set log $eco_dir/detailed_route_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $eco_dir/drc.rpt -drc_report_iter_step 1 \
-            -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1]} message]} {
-        break
-    }
-    set pins {}
-    foreach file [list $log $eco_dir/eco.log] {
-        if {![llength $pins] && [file exists $file]} {
-            set channel [open $file]
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-            close $channel
-        }
-    }
-    if {$attempt >= 6 || ![llength $pins]} {
-        error "eco: detailed routing failed: $message"
-    }
-    foreach {line pin} $pins {
-        set iterm [db_iterm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: DRT-1231 names $pin, which is on no net"
-        }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: the net of $pin ([[$iterm getNet] getName]) loses its wires"
-    }
+route_with_restarts $eco_dir first
+for {set round 1} {$round <= 2 && [set left [router_markers $eco_dir/drc.rpt]] > 0} {incr round} {
+    puts "eco: $left router violations left, the router runs again"
+    route_with_restarts $eco_dir again$round
 }
 set_thread_count 4
 if {[check_antennas -report_file $eco_dir/antenna.rpt] > 0} {
@@ -245,14 +272,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-set markers 0
-set report [open $eco_dir/drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $report
+set markers [router_markers $eco_dir/drc.rpt]
 puts "eco: $markers router violations"
 
 write_db $eco_dir/eco.odb
