@@ -92,3 +92,20 @@ option if sign-off on the routed layout reads more than 2%.
 
 Not known yet: the drop that sign-off reads on a layout routed with this
 grid, and how the M7 straps over the SRAMs change routing there.
+
+The flow with this grid
+-----------------------
+
+``make groute`` with the grid, the scan port buffers and the port-register
+delays in the clock tree repair stage (commit 3798058, 4 threads):
+
+- clock tree repair: setup +1.54 ps, hold +9.24 ps on estimated parasitics;
+  16 scan port buffers, 10 buffers for early port registers (the worst port
+  register 30.2 ps from the mean at SS on the estimated tree, from 56.9 ps);
+- global routing: no overflow (M2 55%, M7 4.7% of their resources), setup
+  -2.53 ps at five endpoints in ``u_finalize`` (TNS -5.77 ps), hold
+  +10.01 ps.
+
+A first pass of the same flow, before output port buffers drove their port
+alone, reached -0.76 ps at global routing after -2.36 ps at the tree. Detailed
+routing of this flow has not been run.

@@ -220,8 +220,8 @@ typical-only SRAM views and are estimates.
      - 12,729
    * - ``grid-1``, SRAM supply grid
      - global route (``make groute``)
-     - -0.76
-     - -2.00
+     - -2.53
+     - -5.77
      - +10.01
      - 0
      -

@@ -94,9 +94,9 @@ Work on them, in the commits after route-6:
 - The power grid has M7 straps of its own over the macros and M8 and M9
   straps three times as dense (`runs/grid-1.rst`), and the clock tree
   repair stage now buffers the scan ports and delays the early port
-  registers. The flow with these changes has reached global routing (no
-  overflow, setup -0.76 ps, hold +10.01 ps, before the output port buffer
-  fix); detailed routing of it has not been run.
+  registers. The flow with these changes (commit 3798058) has reached global
+  routing: no overflow, setup -2.53 ps (five endpoints, TNS -5.77 ps), hold
+  +10.01 ps. Detailed routing of it has not been run.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 The block is flat, so no flat timing across a hierarchy is needed.
