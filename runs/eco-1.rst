@@ -89,3 +89,22 @@ What is known for the next try:
   named net unrouted gets past it; the stage now allows seven starts.
 - The router stopped improving at 1,102 violations in the third pass of its
   third start.
+
+A new router call
+-----------------
+
+In a scratch session, the database of try 5 (``eco/eco.odb``) was read
+again, its fillers taken out, and ``detailed_route`` called once more at 12
+threads (pin access anew, then passes up to 20). Its first pass ended with
+no violation, 9 min 25 s in all, peak 21.8 GB. Its timing was not read,
+since the database still had the port buffer fault. The stage now calls the
+router again, at most twice, while violations remain.
+
+Try 6, the stage as committed (port buffer fix, second router call), was run
+by hand on ``route/final.odb`` of route-6 at 12 threads, beside other runs.
+Its edits were those of try 5 (165 new cells, 758 nets rerouted, the rule
+off 404 nets). Its first router call met DRT-1231 on the same two pins as
+try 5, in the first and third passes, and reached 3,101 and then 1,089
+violations before the second stop. It was stopped in the third start, for
+want of time in the session, so the second router call and the timing of
+the repaired layout were not seen.
