@@ -89,8 +89,12 @@ Work on them, in the commits after route-6:
   non-default rule off, and restarts routing after DRT-1231. Its first
   database (eco-1, `runs/eco-1.rst`) ended with 1,102 router violations that
   the router stopped working on, and a setup miss of 155.9 ps from a port
-  buffer put between a chain end and its functional loads, since fixed.
-  `make views` built every view from it; those views are not for hand-off.
+  buffer put between a chain end and its functional loads, since fixed. A
+  second router call on that database cleared all 1,102 violations in one
+  pass, and the stage now makes that call itself; its next try on route-6
+  was stopped before that point, so no ECO database is yet fit for
+  sign-off. `make views` built every view from the faulty one; those views
+  are not for hand-off.
 - The power grid has M7 straps of its own over the macros and M8 and M9
   straps three times as dense (`runs/grid-1.rst`), and the clock tree
   repair stage now buffers the scan ports and delays the early port
