@@ -33,8 +33,16 @@ report_tns
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "eco: no setup or hold violation, the routed database is kept as it is"
+# Hold is repaired to a margin of 7 ps, and the stage repairs whenever the
+# flow's own hold slack is under it. Sign-off reads its own extraction and
+# times TT as well: its hold was 4.8 ps below the flow's on route-6 (at TT)
+# and 5.0 ps below on route-7 (at FF, on the scan input scan_in[2], -0.41 ps
+# where the flow had +4.58 ps). On route-7, 30 endpoints were under 7 ps in
+# the flow and 149 under 10 ps; 7 ps keeps 2 ps over the largest gap seen
+# while keeping the repair, and the wires it takes up, small.
+set hold_margin 7
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+    puts "eco: no setup violation and hold slack at or above $hold_margin ps, the routed database is kept as it is"
     write_db $eco_dir/eco.odb
     write_def $eco_dir/eco.def
     write_gds $eco_dir/eco.def $eco_dir/eco.gds
@@ -76,7 +84,7 @@ if {[worst_slack -max] < 0} {
 }
 # delay cells for hold repair alone, as in the clock-tree stage
 unset_dont_use HB*xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
