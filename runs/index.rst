@@ -226,3 +226,11 @@ typical-only SRAM views and are estimates.
      - 0
      -
      - 
+   * - ``route-7`` (flow of ``grid-1``, rebuilt)
+     - routed, extracted (``make final``); full sign-off run
+     - +7.99
+     - 0
+     - +4.06 (sign-off: -0.41)
+     - 0
+     - 0 router violations
+     - 12,712

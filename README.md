@@ -14,7 +14,7 @@ banks.
 
 ![routed design](doc/images/mie_routed.png)
 
-The picture is the routed layout of run route-6 (commit 761979c, `make final`,
+The picture is the routed layout of run route-7 (commit 3798058, `make final`,
 `route/final.gds`): signal wires on M2 red, M3 green and M4 blue, with the M2
 supply rails red where no signal covers them; the six macros are white and the
 northeast keep-out is empty. `scripts/routed_picture.py` draws it. The placed
@@ -31,20 +31,19 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run route-6 (commit 761979c for the flow, `runs/route-6.rst`):
-placement at a target density of 0.50 (`runs/place-6.rst`), the clock tree,
-detailed routing to zero router violations, and the route stage's database
-`route/final.odb`, extracted. Two full sign-off runs were made on that
-database (`signoff run signoff/mie.toml -D layout=route/final`): one with the
-configuration of commit 3c1bd5c, and one recorded (`--record`, commit
-1ed3cd7, `runs/signoff.csv`). The ECO stage's first database (`runs/eco-1.rst`)
-has 1,102 router violations and a setup miss, so it was not signed off.
-Every figure that rests on the SRAMs' typical-only views is an estimate.
+Figures come from run route-7 (commit 3798058 for the flow, `runs/route-7.rst`):
+the whole flow rebuilt from synthesis with the SRAM supply grid of
+`runs/grid-1.rst`, detailed routing to zero router violations, and the route
+stage's database, which the ECO stage of that commit kept as it was (setup
+and hold slack at or above zero in the flow's own timing). One full sign-off
+run was made on it and recorded (`make signoff SIGNOFF_FLAGS=--record`,
+`runs/signoff.csv`). Every figure that rests on the SRAMs' typical-only
+views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | met in both modes at SS, TT and FF in the full run; +1.91 ps at SS in the route stage's own report, at an SRAM data input | `signoff run`, `make final` |
-| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses, by 8.9 to 12.4 ps in both modes and all three corners: `cph_pad_valid` to `u_finalize.pad_pending`; the ECO stage's repair (eco-1) routed with 1,102 violations and is not signed off | `signoff run` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +7.99 ps at SS, met in both modes at SS, TT and FF | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses at FF in both modes, by 0.41 ps: `scan_in[2]` to `u_finalize.g_entry[24].slot[0]` SI; +0.23 ps at SS and +0.26 ps at TT | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
@@ -56,11 +55,12 @@ Every figure that rests on the SRAMs' typical-only views is an estimate.
 | sliced registers within 2 um of their sites | every one | 768 of 768 on the routed database | `scripts/check_slices.tcl` |
 | no unknown control output after reset | none | 12 control outputs known in all 915 cycles | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
-| cells | about 50,000 | 54,616 standard cells after routing (8,664 um2, without fill, decap and taps) | `make final` |
-| equivalence, LVS, routing | sign-off | equiv, LVS and routing (no router marker, open or short) pass on the routed database | `signoff run` |
-| static IR drop | 2% per rail | 3.65% on VDD and 3.58% on VSS, worst at an accumulator SRAM's pins; the grid now in `flow/scripts/pdn.tcl` gave 1.38% and 1.49% in a trial on the placed database (`runs/grid-1.rst`), not yet routed | `signoff run`, `scripts/ir_trial.tcl` |
+| cells | about 50,000 | 54,616 standard cells after routing (8,664.5 um2, without fill, decap and taps) | `make final` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 436,658 um of wire | `signoff run` |
+| static IR drop | 2% per rail | 1.38% on VDD (9.66 mV) and 1.49% on VSS (10.4 mV), worst at an accumulator SRAM's pins | `signoff run` |
 | DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 73.8 mW, of which 49.1 mW in the SRAMs' views | `signoff run` |
-| clock tree | sign-off | skew 119.6 ps, clock slew 45.7 ps; port-register skew 60.7 ps at SS against 44.5 ps (25 of 1,274 port registers over); the clock tree stage now delays the early port registers (30.2 ps at most on the estimated tree of the new grid's flow) | `signoff run`, `make cts` |
+| clock tree | sign-off | skew 109.0 ps, clock slew 52.3 ps at most; port-register skew of clk_core 35.2 ps at SS against 44.45 ps | `signoff run` |
+| port buffers | every port | every port meets a buffer | `signoff run` |
 | utilization | as sign-off counts it | 51.88% of the core on the routed database | `signoff run` |
 
 ## Status
@@ -69,41 +69,25 @@ Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 (ten runs, all passing, with coverage and mutants above their bars), the
 constraints by mode, and the flow to a routed GDS on the designed floorplan
-with scan, clock gates and bit slices: detailed routing ended with no router
-violation after 2 h 59 min at 14 threads (route-6).
+with scan, clock gates, bit slices and the SRAM supply grid: detailed
+routing ended with no router violation after 1 h 55 min at 14 threads
+(route-7).
 
-Open, as listed in `signoff/pending` with their figures: one hold miss at a
-cipher-neighbor input, six scan ports without a port buffer, the port
-registers' skew at SS and the static IR drop at the accumulator SRAMs. In the
-recorded full run on the route stage's database, 24 of the 34 checks
-passed, ir, slack, clocks and electrical failed on those pending items,
-record failed only because the pending list still had a row for the missing
-record (removed since), and 5 had nothing to judge. The block is not signed
-off.
+Open, as listed in `signoff/pending`: one hold miss of 0.41 ps at FF on a
+scan input. In the recorded full run on route-7's database, 24 of the 34
+checks passed, slack was open on that pending row, and ir, clocks and
+electrical failed only because the pending list still named the IR drop,
+port skew and port buffer failures of route-6, which route-7 no longer has
+(the rows are removed). The block is not signed off.
 
-Work on them, in the commits after route-6:
+Sign-off times input paths up to 5 ps earlier at FF than the flow does, so
+the ECO stage now repairs hold to a margin of 7 ps whenever the flow's hold
+slack is under it (`runs/route-7.rst`). Its run on route-7 has not been
+signed off.
 
-- The ECO stage buffers bare ports, moves early and late port registers on
-  their clock leaves, repairs hold, legalizes with the other cells locked,
-  reroutes the changed nets and their neighbors' with the tree's
-  non-default rule off, and restarts routing after DRT-1231. Its first
-  database (eco-1, `runs/eco-1.rst`) ended with 1,102 router violations that
-  the router stopped working on, and a setup miss of 155.9 ps from a port
-  buffer put between a chain end and its functional loads, since fixed. A
-  second router call on that database cleared all 1,102 violations in one
-  pass, and the stage now makes that call itself; its next try on route-6
-  was stopped before that point, so no ECO database is yet fit for
-  sign-off. `make views` built every view from the faulty one; those views
-  are not for hand-off.
-- The power grid has M7 straps of its own over the macros and M8 and M9
-  straps three times as dense (`runs/grid-1.rst`), and the clock tree
-  repair stage now buffers the scan ports and delays the early port
-  registers. The flow with these changes (commit 3798058) has reached global
-  routing: no overflow, setup -2.53 ps (five endpoints, TNS -5.77 ps), hold
-  +10.01 ps. Detailed routing of it has not been run.
-
-The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
-The block is flat, so no flat timing across a hierarchy is needed.
+The SDC sets no slew limit on clock paths, so no clock-slew script is
+needed; sign-off's own clock slew limit of 60 ps is met (52.3 ps). The block
+is flat, so no flat timing across a hierarchy is needed.
 
 ## Building and testing
 
@@ -115,7 +99,7 @@ It runs the reference model's tests, `signoff run signoff/mie.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and
 the flow through placement with its floorplan, slice and Vt checks, a scan
 shift through every chain of the placed netlist, and `signoff run --early` on
-the placed database. It took 22 to 31 minutes in a clean clone with an empty
+the placed database. It took 17 to 31 minutes in a clean clone with an empty
 HOME.
 Other targets: `make model` (Murphi models, outside CI, about 3 minutes),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
