@@ -21,6 +21,14 @@ block balances its own two trees in the same way. The AXI4-Lite port is timed
 against ``clk_cfg`` at the boundary, and every other functional port against
 ``clk_core``.
 
+The SDC times each data port against the clock arrival at a register inside
+the block, with a minimum input and output delay of 0 ps. On the ECO
+database of run eco-2, the hold slack of the inputs at FF is small: +2.11 ps
+from ``l2_req_op[0]`` and +2.49 ps from ``l2_req_data[35]``. A neighbour
+whose launching clock arrives earlier than the block's registers, or whose
+output changes sooner after the edge, must add that difference as delay on
+its side.
+
 In scan shift both clock pins are driven at 200 MHz from the tester.
 
 

@@ -234,3 +234,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 12,712
+   * - ``eco-2`` (ECO stage on ``route-7``)
+     - routed, extracted in the stage; full sign-off runs
+     - +8.07
+     - 0
+     - +7.01 (sign-off: +2.11)
+     - 
+     - 0 router violations
+     - 12,715

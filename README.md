@@ -14,8 +14,8 @@ banks.
 
 ![routed design](doc/images/mie_routed.png)
 
-The picture is the routed layout of run route-7 (commit 3798058, `make final`,
-`route/final.gds`): signal wires on M2 red, M3 green and M4 blue, with the M2
+The picture is the routed layout of run eco-2 (commit 570ba5b, `make eco`,
+`eco/eco.gds`): signal wires on M2 red, M3 green and M4 blue, with the M2
 supply rails red where no signal covers them; the six macros are white and the
 northeast keep-out is empty. `scripts/routed_picture.py` draws it. The placed
 database of the same run, with macros, flops, bit slices and clock gates, is
@@ -31,19 +31,22 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run route-7 (commit 3798058 for the flow, `runs/route-7.rst`):
-the whole flow rebuilt from synthesis with the SRAM supply grid of
-`runs/grid-1.rst`, detailed routing to zero router violations, and the route
-stage's database, which the ECO stage of that commit kept as it was (setup
-and hold slack at or above zero in the flow's own timing). One full sign-off
-run was made on it and recorded (`make signoff SIGNOFF_FLAGS=--record`,
-`runs/signoff.csv`). Every figure that rests on the SRAMs' typical-only
-views is an estimate.
+Figures come from the ECO stage's database of run eco-2 (commit 570ba5b for
+the flow, `runs/eco-2.rst`): the whole flow rebuilt from synthesis with the
+SRAM supply grid of `runs/grid-1.rst`, detailed routing to zero router
+violations (route-7, `runs/route-7.rst`), and the ECO stage's hold repair to
+a 7 ps margin, routed again to zero violations. The recorded sign-off run
+on it (`make signoff SIGNOFF_FLAGS=--record`, `runs/signoff.csv`) passed
+every check but the pending list's last row, which nothing failed under;
+with that row removed, `make signoff` (commit c72ab00) gave SIGNOFF PASS: 29
+checks passed and 5 had nothing to judge (frozen, antenna, rebuilt, levels,
+faults). The figures below are that run's. Every figure that rests on the
+SRAMs' typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +7.99 ps at SS, met in both modes at SS, TT and FF | `signoff run` |
-| hold, 8 ps uncertainty | slack >= 0 | one endpoint misses at FF in both modes, by 0.41 ps: `scan_in[2]` to `u_finalize.g_entry[24].slot[0]` SI; +0.23 ps at SS and +0.26 ps at TT | `signoff run` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +8.07 ps at SS, met in both modes at SS, TT and FF | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | met: +2.11 ps at FF, +9.28 ps at TT and +16.29 ps at SS, in both modes; the worst is the input `l2_req_op[0]` to `u_frontend.request_valid` | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
@@ -55,13 +58,13 @@ views is an estimate.
 | sliced registers within 2 um of their sites | every one | 768 of 768 on the routed database | `scripts/check_slices.tcl` |
 | no unknown control output after reset | none | 12 control outputs known in all 915 cycles | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
-| cells | about 50,000 | 54,616 standard cells after routing (8,664.5 um2, without fill, decap and taps) | `make final` |
-| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 436,658 um of wire | `signoff run` |
+| cells | about 50,000 | 54,645 standard cells after the ECO stage (8,667.5 um2, without fill, decap and taps) | `signoff run`, `scripts/check_vt.tcl` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 436,715 um of wire | `signoff run` |
 | static IR drop | 2% per rail | 1.38% on VDD (9.66 mV) and 1.49% on VSS (10.4 mV), worst at an accumulator SRAM's pins | `signoff run` |
-| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 73.8 mW, of which 49.1 mW in the SRAMs' views | `signoff run` |
-| clock tree | sign-off | skew 109.0 ps, clock slew 52.3 ps at most; port-register skew of clk_core 35.2 ps at SS against 44.45 ps | `signoff run` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 73.77 mW, of which 49.1 mW in the SRAMs' views | `signoff run` |
+| clock tree | sign-off | skew 108.9 ps, clock slew 52.3 ps at most (limit 60 ps); port-register skew of clk_core 35.3 ps at SS against 44.45 ps | `signoff run` |
 | port buffers | every port | every port meets a buffer | `signoff run` |
-| utilization | as sign-off counts it | 51.88% of the core on the routed database | `signoff run` |
+| utilization | as sign-off counts it | 51.89% of the core on the ECO database | `signoff run` |
 
 ## Status
 
@@ -71,23 +74,20 @@ two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 constraints by mode, and the flow to a routed GDS on the designed floorplan
 with scan, clock gates, bit slices and the SRAM supply grid: detailed
 routing ended with no router violation after 1 h 55 min at 14 threads
-(route-7).
+(route-7), and the ECO stage's hold repair rerouted to none in 18 minutes
+(eco-2). `signoff/pending` is empty, and the block is signed off: `make
+signoff` on the eco-2 database ended in SIGNOFF PASS (`runs/eco-2.rst`).
 
-Open, as listed in `signoff/pending`: one hold miss of 0.41 ps at FF on a
-scan input. In the recorded full run on route-7's database, 24 of the 34
-checks passed, slack was open on that pending row, and ir, clocks and
-electrical failed only because the pending list still named the IR drop,
-port skew and port buffer failures of route-6, which route-7 no longer has
-(the rows are removed). The block is not signed off.
-
-Sign-off times input paths up to 5 ps earlier at FF than the flow does, so
-the ECO stage now repairs hold to a margin of 7 ps whenever the flow's hold
-slack is under it (`runs/route-7.rst`). Its run on route-7 has not been
-signed off.
+Margins that stay thin: hold at FF on the L2 request inputs (+2.11 ps), and
+sign-off times input paths up to 5 ps earlier at FF than the flow does, for
+a reason not traced (`runs/route-7.rst`); the ECO stage's 7 ps hold margin
+is set for that gap. Setup at SS is +8.07 ps. The SRAM views are typical
+only, so every path through an SRAM, the power and the IR drop are
+estimates.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is
-needed; sign-off's own clock slew limit of 60 ps is met (52.3 ps). The block
-is flat, so no flat timing across a hierarchy is needed.
+needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
+so no flat timing across a hierarchy is needed.
 
 ## Building and testing
 
