@@ -83,7 +83,10 @@ sign-off times input paths up to 5 ps earlier at FF than the flow does, for
 a reason not traced (`runs/route-7.rst`); the ECO stage's 7 ps hold margin
 is set for that gap. Setup at SS is +8.07 ps. The SRAM views are typical
 only, so every path through an SRAM, the power and the IR drop are
-estimates.
+estimates. Sign-off's own notes on the passing run: its DRC deck ran on 54
+of the die's 266 windows; equivalence was compared with `scan_en` = 0 only,
+and 93 of 27,558 compare points of the RTL comparison rest on 20,000 random
+cycles. The hand-off views were not checked against a top-level use.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is
 needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
