@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 14
 ROUTE_END_ITER ?= 64
 
 STAGE_RUN = env DONT_USE_CELLS='$(DONT_USE_STAGES)' ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD_RUN)
-VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc mie_slices.rpt)
+VIEW_FILES := $(addprefix $(FLOW_DIR)/views/,mie.gds mie.lef mie.v mie.spef mie_ss.lib mie_ff.lib mie_func.sdc mie_shift.sdc mie_slices.rpt)
 
 CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl)
 CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl cts_repair.tcl ports.tcl)
@@ -13,7 +13,7 @@ GROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc 
 ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
 VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb $(FLOW_DIR)/place/slices.rpt flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
-	$(addprefix flow/scripts/,setup.tcl views.tcl slices_view.tcl)
+	$(addprefix flow/scripts/,setup.tcl views.tcl view_derates.tcl slices_view.tcl)
 ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
 REPORT_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc \
@@ -94,9 +94,17 @@ $(FLOW_DIR)/views/mie.lef $(FLOW_DIR)/views/mie.v $(FLOW_DIR)/views/mie_func.sdc
 	$(FLOW_DIR)/views/mie_slices.rpt: \
 	$(FLOW_DIR)/views/mie.spef
 
+# the final layout, as the ECO stage streamed it
+$(FLOW_DIR)/views/mie.gds: $(FLOW_DIR)/eco/eco.gds
+	@mkdir -p $(@D)
+	cp $< $@.new && mv $@.new $@
+
 $(FLOW_DIR)/views/mie_%.lib: $(FLOW_DIR)/views/mie.spef
+	env MIE_VIEW=$* MIE_STEP=slews $(STAGE_RUN) flow/scripts/views.tcl > $(@D)/$*_slews.log 2>&1 \
+		|| (tail -20 $(@D)/$*_slews.log; exit 1)
 	env MIE_VIEW=$* $(STAGE_RUN) flow/scripts/views.tcl > $(@D)/$*.log 2>&1 \
 		|| (tail -20 $(@D)/$*.log; exit 1)
+	@grep "^views:" $(@D)/$*.log
 
 # timing repair on the routed database
 $(FLOW_DIR)/eco/inputs.sha: $(ECO_INPUTS) FORCE

@@ -19,9 +19,15 @@ $(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_CHECK_ODB) $(VIEWS_CHECK_SPEF) constraint
 	MIE_CHECK=flat MIE_CORNER=$* $(VIEWS_CHECK_RUN) > $(@D)/flat_$*.log 2>&1 \
 		|| (tail -5 $(@D)/flat_$*.log; exit 1)
 
+# reference arrivals of the block as its model was written
+.PRECIOUS: $(VIEWS_CHECK_DIR)/model_%.tsv
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_CHECK_DIR)/flat_%.tsv $(VIEWS_CHECK_VIEWS)/mie_ss.lib $(VIEWS_CHECK_VIEWS)/mie_ff.lib
+	MIE_CHECK=model MIE_CORNER=$* $(VIEWS_CHECK_RUN) > $(@D)/model_$*.log 2>&1 \
+		|| (tail -5 $(@D)/model_$*.log; exit 1)
+
 # A corner's target is left out of .PHONY, since make skips the pattern
 # search for phony targets.
-check-views-%: $(VIEWS_CHECK_DIR)/flat_%.tsv $(VIEWS_CHECK_VIEWS)/mie.lef
+check-views-%: $(VIEWS_CHECK_DIR)/flat_%.tsv $(VIEWS_CHECK_DIR)/model_%.tsv $(VIEWS_CHECK_VIEWS)/mie.lef
 	@test -r $(VIEWS_CHECK_VIEWS)/mie_$(if $(filter SS,$*),ss,ff).lib || (echo "check_views: FAIL, no $(VIEWS_CHECK_VIEWS)/mie_$(if $(filter SS,$*),ss,ff).lib"; exit 1)
 	MIE_CHECK=views MIE_CORNER=$* $(VIEWS_CHECK_RUN) > $(VIEWS_CHECK_DIR)/views_$*.log 2>&1; \
 		status=$$?; grep "^check_views: \|^group \|^[a-z0-9_]* *\(input\|output\) " $(VIEWS_CHECK_DIR)/views_$*.log; exit $$status

@@ -21,8 +21,8 @@ set views_dir [setting MIE_VIEWS build/mie/views]
 set check_dir [setting MIE_CHECK_DIR build/mie/views_check]
 set sdc constraints/mie_func.sdc
 set tolerance [setting MIE_TOLERANCE 5.0]
-if {$side ni {flat views}} {
-    fail "MIE_CHECK is $side, not flat or views"
+if {$side ni {flat model views}} {
+    fail "MIE_CHECK is $side, not flat, model or views"
 }
 if {$corner ni {SS FF}} {
     fail "MIE_CORNER is $corner, not SS or FF"
@@ -36,6 +36,7 @@ set vts [setting ASAP7_USE_VT {LVT SLVT}]
 set check [dict get {SS setup FF hold} $corner]
 set side_of_check [dict get {setup max hold min} $check]
 set flat_file $check_dir/flat_$corner.tsv
+set model_file $check_dir/model_$corner.tsv
 file mkdir $check_dir
 
 # one corner's cell libraries
@@ -82,11 +83,9 @@ proc port_slacks {side_of_check} {
     return $slacks
 }
 
-# flat block
-# One corner a session and the SDC after the parasitics, as sign-off reads
-# them, so the port budgets count from the same reference register.
-if {$side eq "flat"} {
-    foreach file [list $odb $spef $sdc {*}$::env(ADDITIONAL_LIBS)] {
+# The routed block with its parasitics, and then the given constraints.
+proc load_block {args} {
+    foreach file [list $::odb $::spef {*}$args {*}$::env(ADDITIONAL_LIBS)] {
         if {![file readable $file]} {
             fail "cannot read $file"
         }
@@ -94,10 +93,19 @@ if {$side eq "flat"} {
     foreach file $::env(ADDITIONAL_LIBS) {
         read_liberty $file
     }
-    read_db $odb
-    read_spef $spef
+    read_db $::odb
+    read_spef $::spef
     set ::clock_tree_built 1
-    read_sdc $sdc
+    foreach file $args {
+        read_sdc $file
+    }
+}
+
+# flat block
+# One corner a session and the SDC after the parasitics, as sign-off reads
+# them, so the port budgets count from the same reference register.
+if {$side eq "flat"} {
+    load_block $sdc
 
     set out [open $flat_file.new w]
     foreach {key pin} [array get ::clock_arrival::chosen] {
@@ -136,6 +144,52 @@ while {[gets $source line] >= 0} {
 close $source
 if {[dict size $flat] == 0 || [dict size $references] == 0} {
     fail "$flat_file has no ports or no reference register"
+}
+
+# the block as its model was written
+# The views' session reads the block without port drivers, with the
+# transition that the SDC's driver gives at each input, and with the clock
+# edge at the clock pin. The reference registers' clock arrival there,
+# against the flat one and the top's arrival at the block's clock pin, gives
+# each clock's term: how much later the top sees the block's registers than
+# the flat block does.
+if {$side eq "model"} {
+    set view [string tolower $corner]
+    load_block $views_dir/mie_func_model_$view.sdc $views_dir/mie_${view}_input_slews.sdc
+    report_worst_slack -max
+    set out [open $model_file.new w]
+    dict for {clock facts} $references {
+        set pin [get_pins -quiet [dict get $facts pin]]
+        if {![llength $pin]} {
+            close $out
+            fail "no reference register [dict get $facts pin]"
+        }
+        puts $out [join [list reference $clock [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+    }
+    close $out
+    file rename -force $model_file.new $model_file
+    puts "check_views: model $corner wrote $model_file"
+    exit
+}
+
+# the model's reference arrivals
+if {![file readable $model_file]} {
+    fail "cannot read $model_file"
+}
+set model_references [dict create]
+set source [open $model_file]
+while {[gets $source line] >= 0} {
+    lassign [split $line \t] kind clock pin late early
+    if {$kind eq "reference"} {
+        dict set model_references $clock [dict create pin $pin late $late early $early]
+    }
+}
+close $source
+foreach clock [dict keys $references] {
+    if {![dict exists $model_references $clock]} {
+        fail "no reference arrival of $clock in $model_file"
+    }
 }
 
 # block views
@@ -224,15 +278,55 @@ read_sdc $top_sdc
 # whose arcs already hold the insertion.
 set_propagated_clock [get_clocks [dict keys $references]]
 
-# The SDC's derates stay on the model. Its clock tree path is written without
-# them, and with them lifted the outputs come out 20 to 30 ps late at SS.
+# The model's arcs already hold the block's derates (views.tcl), so the top's
+# derates are lifted from it, as the integration notes ask of a top.
+set model_cell [get_lib_cells -quiet mie_[string tolower $corner]/mie]
+if {![llength $model_cell]} {
+    fail "no cell mie in library mie_[string tolower $corner]"
+}
+foreach side {early late} {
+    set_timing_derate -cell_delay -$side 1.0 $model_cell
+}
 
 # comparison by port
 set views [port_slacks $side_of_check]
+# The port driver's delay into the block's clock pins, which the top computes
+# into the pin's lumped capacitance.
+set pin_arrivals {}
+set clock_terms [dict create]
+foreach clock [dict keys $references] {
+    set pin [get_pins -quiet u_mie/$clock]
+    if {![llength $pin]} {
+        fail "the top has no pin u_mie/$clock"
+    }
+    set side [dict get {setup late hold early} $check]
+    set at_pin [get_property $pin arrival_[dict get {late max_rise early min_rise} $side]]
+    set inside [dict get $model_references $clock $side]
+    set flat_arrival [dict get $references $clock $side]
+    dict set clock_terms $clock [expr {$at_pin + $inside - $flat_arrival}]
+    lappend pin_arrivals [format "check_views: %s term %.2f ps: the top reaches the block's pin at %.2f ps and the model's reference register %.2f ps after it, the flat block at %.2f ps (%s)" \
+        $clock [dict get $clock_terms $clock] $at_pin $inside $flat_arrival $side]
+}
+
+# each input's and output's clock, from the model's arcs
+set port_clocks [dict create]
+set source [open $model]
+set pin_name ""
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin_name]} {
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?(\w+)"?} $line -> clock]} {
+        dict set port_clocks $pin_name $clock
+    }
+}
+close $source
 set failed {}
 set compared {}
 set groups [dict create]
 set untimed [dict create]
+set over_two 0
+set residual_over_two 0
+set worst_residual 0.0
+set worst_residual_port -
 dict for {name flat_facts} $flat {
     lassign $flat_facts direction flat_slack
     if {![dict exists $views $name]} {
@@ -250,7 +344,26 @@ dict for {name flat_facts} $flat {
         continue
     }
     set difference [expr {$views_slack - $flat_slack}]
-    lappend compared [format "%s\t%s\t%.2f\t%.2f\t%.2f" $name $direction $flat_slack $views_slack $difference]
+    # The clock's term moves an input's slack one way and an output's the other.
+    if {![dict exists $port_clocks $name]} {
+        lappend failed "$name is timed but has no arc in $model"
+        continue
+    }
+    set term [dict get $clock_terms [dict get $port_clocks $name]]
+    set sign [expr {($direction eq "input") == ($check eq "setup") ? 1 : -1}]
+    set residual [expr {$difference - $sign * $term}]
+    lappend compared [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $name $direction [dict get $port_clocks $name] \
+        $flat_slack $views_slack $difference $residual]
+    if {abs($difference) > 2.0} {
+        incr over_two
+    }
+    if {abs($residual) > 2.0} {
+        incr residual_over_two
+    }
+    if {abs($residual) > abs($worst_residual)} {
+        set worst_residual $residual
+        set worst_residual_port $name
+    }
     if {abs($difference) > $tolerance} {
         lappend failed [format "%s %s slack %.2f ps through the views, %.2f ps flat" $name $check $views_slack $flat_slack]
     }
@@ -277,7 +390,7 @@ dict for {name facts} $views {
 # Every compared port goes to a table beside the report, and the report lists
 # the failures after the groups.
 set out [open $check_dir/views_$corner.tsv w]
-puts $out "port\tdirection\tflat\tviews\tdifference"
+puts $out "port\tdirection\tclock\tflat\tviews\tdifference\tless clock term"
 puts $out [join $compared \n]
 close $out
 
@@ -288,6 +401,7 @@ foreach clock [dict keys $references] {
     puts $out [format "check_views: %s budgets from %s at %.2f ps" $clock \
         [dict get $references $clock pin] [dict get $references $clock [dict get {setup late hold early} $check]]]
 }
+puts $out [join $pin_arrivals \n]
 puts $out [format "%-7s %-6s %5s %8s %10s %10s %10s  %s" group dir timed untimed flat views difference "largest at"]
 foreach group {l2 cph mdc s_axi resets scan} {
     foreach direction {input output} {
@@ -304,6 +418,8 @@ foreach group {l2 cph mdc s_axi resets scan} {
             $count_untimed [dict get $entry flat] [dict get $entry views] [dict get $entry worst_difference] [dict get $entry port]]
     }
 }
+puts $out [format "check_views: %d ports differ by more than 2 ps, %d once their clock's term is taken off (largest %.2f ps, %s)" \
+    $over_two $residual_over_two $worst_residual $worst_residual_port]
 puts $out [format "check_views: %d ports, %d compared, tolerance %.1f ps, %d failures" \
     [dict size $flat] [llength $compared] $tolerance [llength $failed]]
 foreach line $failed {
