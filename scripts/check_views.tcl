@@ -211,6 +211,28 @@ set master [[ord::get_db] findMaster mie]
 if {$master eq "NULL"} {
     fail "$views_dir/mie.lef has no macro mie"
 }
+# The abstract leaves the northeast keep-out open below M8 and obstructs
+# the rest of the outline on every layer it uses.
+if {![info exists ::env(KEEP_OUT_SIZE)]} {
+    fail "KEEP_OUT_SIZE is not set"
+}
+set keep_x [expr {[$master getWidth] - [ord::microns_to_dbu $::env(KEEP_OUT_SIZE)]}]
+set keep_y [expr {[$master getHeight] - [ord::microns_to_dbu $::env(KEEP_OUT_SIZE)]}]
+set obstructed [dict create]
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    dict lappend obstructed $layer $box
+    if {$layer ni {M8 M9} && [$box xMax] > $keep_x && [$box yMax] > $keep_y} {
+        fail "the abstract obstructs the keep-out on $layer"
+    }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {![dict exists $obstructed $layer]} {
+        fail "the abstract has no obstruction on $layer"
+    }
+}
+puts "check_views: the abstract leaves the keep-out open below M8"
+
 set buses [dict create]
 foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} {

@@ -3,11 +3,60 @@ set views_dir $::env(MIE_BUILD)/views
 set final $::env(MIE_BUILD)/eco/eco.odb
 file mkdir $views_dir
 
+# The abstract's obstructions cover the whole outline on every layer that
+# the block uses. The keep-out at the northeast corner is the top level's
+# below M8, so each obstruction under M8 is cut back to the L around it.
+proc open_keep_out {bloated lef} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set keep_x [expr {$width - $::env(KEEP_OUT_SIZE)}]
+    set keep_y [expr {$height - $::env(KEEP_OUT_SIZE)}]
+    set source [open $bloated]
+    set out [open $lef.new w]
+    set in_obs 0
+    set layer ""
+    set cut {}
+    while {[gets $source line] >= 0} {
+        set fields [regexp -all -inline {[^\s;]+} $line]
+        if {[lindex $fields 0] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [lindex $fields 0] eq "END"} {
+            set in_obs 0
+        } elseif {$in_obs && [lindex $fields 0] eq "LAYER"} {
+            set layer [lindex $fields 1]
+        } elseif {$in_obs && [lindex $fields 0] eq "RECT" && $layer ni {M8 M9}} {
+            lassign [lrange $fields 1 4] x0 y0 x1 y1
+            if {[llength $fields] != 5 || $x0 != 0 || $y0 != 0 || abs($x1 - $width) > 1e-6 || abs($y1 - $height) > 1e-6} {
+                close $out
+                error "views: obstruction on $layer is not the outline: $line"
+            }
+            set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+            puts $out [format "%sRECT  0 0 %g %g ;" $indent $width $keep_y]
+            puts $out [format "%sRECT  0 %g %g %g ;" $indent $keep_y $keep_x $height]
+            lappend cut $layer
+            continue
+        }
+        puts $out $line
+    }
+    close $source
+    close $out
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        if {$layer ni $cut} {
+            error "views: no obstruction on $layer in $bloated"
+        }
+    }
+    file rename -force $lef.new $lef
+    puts "views: keep-out opened on [join $cut {, }] in $lef"
+}
+
 # layout views: abstract, netlist, parasitics and the constraints by mode
 if {$view eq "layout"} {
     source $::env(FLOW_SCRIPTS)/setup.tcl
     read_db $final
-    write_abstract_lef -bloat_occupied_layers $views_dir/mie.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/mie_bloated.lef
+    open_keep_out $views_dir/mie_bloated.lef $views_dir/mie.lef
 
     set physical {}
     foreach library [[ord::get_db] getLibs] {
