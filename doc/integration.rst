@@ -27,7 +27,11 @@ repair leaves at least 5 ps of hold slack at FF on every input, and sign-off
 of run eco-4 read +6.4 ps on ``cph_pad_data[12]`` and ``l2_req_op[0]``. A
 neighbour whose launching clock arrives earlier than the block's registers,
 or whose output changes sooner after the edge, must add that difference as
-delay on its side.
+delay on its side. Through the FF model the worst inputs read 1.44 ps
+(cipher) and 2.21 ps (L2) of hold slack, up to 6.94 ps less than the flat
+block gives them, and the outputs up to 6.79 ps more (run views-2), mostly by
+the ``clk_core`` pin term below: a top that judges output hold through the
+model must take 5.12 ps off each ``clk_core`` output's hold slack.
 
 The insertion delay from each clock pin to the block's sinks (registers and
 SRAM clock pins, rising edge, midway between early and late) on the final
@@ -50,13 +54,33 @@ and 16.8 ps at FF.
 
 In scan shift both clock pins are driven at 200 MHz from the tester.
 
+The ``clk_core`` pin, on the east edge 9.9 um above the south corner, drives
+17.09 fF of wire to the register tree's first buffer (18.7 um away) and the
+root buffer of the main tree (123.3 um away); the ``clk_cfg`` pin drives
+1.15 fF. A top that times the block through its Liberty models computes the
+driver of ``clk_core`` into that capacitance as a lump, and then sees the
+block's ``clk_core`` registers 8.77 ps later at SS and 5.12 ps later at FF
+than the flat block does (run views-2). ``clk_cfg`` differs by under 0.2 ps.
+
 
 Resets and power-up
 -------------------
 
 ``rst_core_n`` and ``rst_cfg_n`` are synchronous to their own clocks and active
-low. Each must be held low for at least its minimum length, given in the
-MADELEINE-MIE Specification, section Resets, with its clock running.
+low. Each must be held low for at least its minimum length with its clock
+running. The reasons are in the MADELEINE-MIE Specification, section Resets.
+
+========================== =========================
+reset                      minimum length
+========================== =========================
+``rst_core_n`` alone       16 ``clk_core`` cycles
+``rst_cfg_n`` alone        8 ``clk_cfg`` cycles
+both together (cold)       16 ``clk_core`` cycles
+========================== =========================
+
+Each reset pin is registered at the east edge and passed through a second
+flop of its own clock, so the block enters and leaves reset two edges after
+the pin.
 
 Power-up is a cold reset, in this order:
 
@@ -118,11 +142,15 @@ MADELEINE-MIE Specification, section Floorplan. The outline is frozen: the
 die is 186.300 x 133.380 um with its origin at the lower left corner, and the
 core lies 0.540 um inside it on every side.
 
-The northeast corner holds an 18 x 18 um keep-out for the process and
-temperature monitor that the top level places in every sub-partition. The block
-puts no rows, cells, or signal or clock wires there, and only its M8 and M9
-straps cross it, so the top level may place the monitor and route to it below
-M8.
+The northeast corner holds an 18 x 18 um keep-out, from (168.300, 115.380)
+to (186.300, 133.380) um, for the process and temperature monitor that the
+top level places in every sub-partition: the keep-out is the top level's. The
+block puts no rows, cells, or signal or clock wires there, and only its M8
+and M9 straps cross it, so the top level may place the monitor and route to
+it below M8. The abstract's obstructions leave the keep-out open on M1 to M7
+and the Vt layers, and the views check tests that (run views-2). The
+abstract's outline is the whole rectangle, with no overlap shape, so the top
+places the monitor there as a fixed instance.
 
 =========== ====================================== ===================================
 edge        ports                                  layer and extent
@@ -135,19 +163,32 @@ east        ``s_axi_*``, ``clk_core``,             M4, below the keep-out
             ``clk_cfg``, resets, ``scan_*``
 =========== ====================================== ===================================
 
-The block routes signals on M2 to M7 and uses M8 and M9 only for power.
+The pins' layers and edges above are those of the abstract of run eco-4.
+The block routes signals on M2 to M7, with cell pins on M1, and uses M8 and
+M9 only for power; the sign-off run of eco-4 found no signal wire below M2
+or above M7. The abstract obstructs M1 to M9 over the whole outline apart
+from the keep-out below M8, so the top routes over the block on no layer and
+reaches it only at its pins.
 
 
 Power
 -----
 
-The block's supply pins are its M9 straps, which the top-level grid must
-contact along their length. The static IR drop inside the block is held under
-2% of the supply on each rail, with the SRAM macros at 4 mW
-(``fakeram_256x128``) and 2.5 mW (``fakeregfile_128x64``) at full rate. The
-IR-drop limit of the chip is shared between the levels, because their drops
-add, so the top-level grid must stay within what remains of the chip's limit
-after the block's 2%.
+The block's supply pins are ``VDD`` and ``VSS``, 25 and 26 M9 straps of
+1.6 um running north to south across the whole height, which the top-level
+grid must contact along their length. Under them lies the block's own mesh
+of M8 and M9 at 7.2 um, M7 straps at 21.6 um, M5 and M6 straps at 5.4 um and
+the M1 and M2 rails; it is described in the MADELEINE-MIE Specification,
+section Power.
+
+Sign-off of run eco-4 gives the block 74.17 mW at TT on the bench's
+workload (5,727.8 ns), of which 49.10 mW is in the SRAMs' views, 5.10 mW
+in the clock trees and 0.86 mW leakage. Its static IR drop, fed over all
+its M9 straps, is 1.38% (9.67 mV) on ``VDD`` and 1.49% (10.4 mV) on
+``VSS``, under the block's share of 2% on each rail. The IR-drop limit of
+the chip is shared between the levels, because their drops add, so the
+top-level grid must stay within what remains of the chip's limit after the
+block's 2%.
 
 
 Neighbours
@@ -176,22 +217,66 @@ them.
 Hand-off views
 --------------
 
-The Makefile builds the views for integration from the routed database.
+``make views`` builds the views from the ECO stage's database
+(``build/mie/eco/eco.odb``), and ``make signoff`` builds them too. None is
+committed. Each timing model comes from a session with one corner loaded.
 
-=================== ==============================================================
-view                content
-=================== ==============================================================
-GDS                 final layout of the block
-LEF                 abstract with pins and obstructions, open below M8 over the
-                    keep-out
-Liberty             timing models at the SS and FF corners
-netlist             routed Verilog netlist with scan and clock gates
-SPEF                extracted parasitics
-SDC                 constraints for each mode, ``func`` and ``shift``
-bit-slice report    placement of every sliced register against its site
-run records         the run table and records in ``runs/``
-=================== ==============================================================
+====================== ====================================== ==================================================
+view                   path under ``build/mie/views/``        content
+====================== ====================================== ==================================================
+GDS                    ``mie.gds``                            final layout, as the ECO stage streamed it
+LEF                    ``mie.lef``                            abstract: pins, supply straps, obstructions open
+                                                              below M8 over the keep-out
+Liberty, SS            ``mie_ss.lib``                         timing model for setup: checks and latest
+                                                              clock-to-output, derated as the SDC
+Liberty, FF            ``mie_ff.lib``                         timing model for hold: checks and earliest
+                                                              clock-to-output, derated as the SDC
+netlist                ``mie.v``                              routed Verilog with scan and clock gates, without
+                                                              fill, taps and decap
+SPEF                   ``mie.spef``                           parasitics of the routed database
+SDC                    ``mie_func.sdc``, ``mie_shift.sdc``    the constraints of each mode
+bit-slice report       ``mie_slices.rpt``                     every scripted register's group, bit, site, final
+                                                              location and distance
+====================== ====================================== ==================================================
+
+The run records are in ``runs/``. Beside the views, the folder keeps what
+the models were made from: ``mie_ss_raw.lib`` and ``mie_ff_raw.lib`` as
+OpenSTA's ``write_timing_model`` wrote them, the SDC copies they were
+written under, and ``mie_ss_input_slews.sdc`` and ``mie_ff_input_slews.sdc``
+with the input transition at each pin.
+
+How to use the timing models:
+
+- Setup through ``mie_ss.lib`` and hold through ``mie_ff.lib``. The SS
+  model's clock-to-output arcs are the latest paths and the FF model's the
+  earliest, so setup at FF or hold at SS through them is not the block's.
+- The arcs already hold the SDC's on-chip-variation derates (5% on cells
+  and nets, 10% on the SRAMs' cells), so the top sets its derates to 1.0 on
+  the ``mie`` cell.
+- The arcs were found at the transition that the SDC's driver
+  (``BUFx4_ASAP7_75t_L``) gives each pin, 65.0 ps on ``clk_core`` at SS and
+  30.4 ps at FF. The scalar check arcs do not follow another transition.
+- The models are of the func mode, with ``scan_en`` held at 0. Shift-mode
+  timing has no model.
+- Each model's clock pins carry ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs without derates. OpenSTA uses them only with
+  ideal clocks; the top propagates its clocks.
+
+What the views were checked against (run views-2, ``make check-views``): a
+generated top that puts every signal pin of the abstract on a top port, read
+with the LEF and each model in its own session, the mode SDC's budgets and
+drivers at the top, setup at SS and hold at FF, against sign-off's timing of
+the flat block for the same 1,081 timed ports. The largest difference is
+9.83 ps at SS and 6.94 ps at FF. Every difference over 2 ps at FF, and all
+but 25 at SS, is the ``clk_core`` pin term given under Clocks; the other 25
+are the pins with the longest nets to their first or last cell (up to
+5.79 ps, pessimistic on inputs and up to 2.78 ps optimistic on outputs). The
+check tests that the abstract leaves the keep-out open below M8. Not
+checked: shift mode, TT, setup at FF and hold at SS, the netlist and SPEF at
+a top, the pins' geometry, and a top with a clock tree of its own.
 
 The kit's Liberty views of both SRAM macros are typical-only. The block times
-them with a 10% derate, so every figure in the Liberty models and reports that
-rests on a path through an SRAM is an estimate.
+them with a 10% derate, so every figure that rests on an SRAM is an estimate:
+the paths through the SRAMs in the timing models and reports, their
+clock-pin timing, the power (49.10 mW of the 74.17 mW are the SRAMs' views)
+and the IR drop that this power causes.

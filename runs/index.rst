@@ -282,3 +282,19 @@ typical-only SRAM views and are estimates.
      -
      - 0 router violations
      - 8,706 (standard cells, sign-off)
+   * - ``views-1`` (views of ``eco-2`` at a top)
+     - hand-off views, boundary check (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``views-2`` (views of ``eco-4`` at a top)
+     - hand-off views, boundary check (failed at 5 ps; each difference traced)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -70,6 +70,7 @@ on the SRAMs' typical-only views is an estimate.
 | port buffers | every port | every port meets a buffer | `signoff run` |
 | utilization | as sign-off counts it | 52.05% of the core on the ECO database | `signoff run` |
 | faults of the project's checks and the bench | each caught | 7 of 7 | `signoff run` |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` on eco-4; at a generated top the models give each port's boundary slack within 9.83 ps of the flat block at SS and 6.94 ps at FF, every difference over 2 ps traced (views-2) | `make views`, `make check-views` |
 
 ## Status
 
@@ -108,12 +109,23 @@ write data. The SRAM views are typical only, so every path through an SRAM,
 the power and the IR drop are estimates. Sign-off's own notes on the passing
 run: its DRC deck ran on 54 of the die's 266 windows; equivalence was
 compared with `scan_en` = 0 only, and 93 of 27,558 compare points of the RTL
-comparison rest on 20,000 random cycles. The hand-off views were checked
-against a top-level use once, on the views of eco-2 (`make check-views`,
-`runs/views-1.rst`): through the Liberty models, input setup at SS read 15
-to 40 ps and output hold at FF up to 85 ps better than the flat block, so
-the check fails at its 5 ps tolerance. That miss is open, and the check has
-not been run on the views of eco-4.
+comparison rest on 20,000 random cycles.
+
+The hand-off views were checked at a generated top against the flat block
+(`make check-views`, `runs/views-2.rst`). The timing models now hold the
+SDC's derates, which `write_timing_model` sets aside, and the FF model the
+earliest clock-to-output; the largest difference fell from 85.30 ps on the
+views of eco-2 (`runs/views-1.rst`) to 9.83 ps. The check still fails at
+its 5 ps tolerance, at 977 of 1,081 ports at SS and 229 at FF, and that miss
+is open. Every difference over 2 ps at FF, and all but 25 at SS, is one term
+of the `clk_core` pin, which the check measures: its pin drives 17.09 fF of
+wire to a root buffer 123.3 um inside, and a top that computes the pin's
+driver into that capacitance as a lump sees the block's `clk_core`
+registers 8.77 ps later at SS and 5.12 ps later at FF. The other 25 are the
+pins with the longest nets to their first or last cell (`cph_ctr_ready`,
+91.4 um, -5.79 ps). A root buffer and port buffers at the pins would shorten
+these nets; that is a change to the layout, not made. The integration notes
+give the terms to the top level.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is
 needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
@@ -151,6 +163,23 @@ before routing. `scripts/ir_trial.tcl` compares trial power grids on a placed
 database (not a sign-off check; see its header).
 `make check-floorplan-as-built` runs the floorplan check on
 `build/mie/place/place.odb` as it stands, without rebuilding it.
+
+The hand-off views, none of them committed, from `make views` (which
+`make signoff` runs), on the final database `build/mie/eco/eco.odb`:
+
+| view | path | made by |
+|---|---|---|
+| GDS | `build/mie/views/mie.gds` | the ECO stage's stream, copied |
+| LEF abstract | `build/mie/views/mie.lef` | `flow/scripts/views.tcl`, layout session |
+| Liberty, SS (setup) | `build/mie/views/mie_ss.lib` | `flow/scripts/views.tcl`, SS sessions |
+| Liberty, FF (hold) | `build/mie/views/mie_ff.lib` | `flow/scripts/views.tcl`, FF sessions |
+| netlist | `build/mie/views/mie.v` | `flow/scripts/views.tcl`, layout session |
+| SPEF | `build/mie/views/mie.spef` | `flow/scripts/views.tcl`, layout session |
+| SDC of each mode | `build/mie/views/mie_func.sdc`, `mie_shift.sdc` | copies of `constraints/` |
+| slicing report | `build/mie/views/mie_slices.rpt` | `flow/scripts/slices_view.tcl`, layout session |
+
+Their use at a top level is described in `doc/integration.rst`, section
+Hand-off views.
 
 The sign-off faults check (`signoff run signoff/mie.toml --only faults`)
 plants each `[[fault]]` of `signoff/mie.toml` in a copy of the project and its
