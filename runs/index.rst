@@ -298,3 +298,11 @@ typical-only SRAM views and are estimates.
      -
      -
      -
+   * - ``release-1`` (release 1.0, commit 698b1f3)
+     - ``make signoff`` and ``signoff run --release`` in a clean clone
+     - +18.14
+     - 0
+     - +5.21 (sign-off)
+     -
+     - 0 router violations
+     - 8,706 (standard cells, sign-off)

@@ -8,9 +8,9 @@ neighboring AES block computes from a counter block. Partial writes update a
 per-slot partial tag through a one-cycle read-XOR-write loop, fills are
 verified against the tag read from memory, and evicts emit a fresh tag under a
 bumped counter from a 512-entry counter cache. The block is hardened flat in
-ASAP7 at 1.125 GHz (889 ps), with about 49,300 standard cells, two
-`fakeram_256x128` counter banks and four `fakeregfile_128x64` accumulator
-banks.
+ASAP7 at 1.125 GHz (889 ps), with 49,686 standard cells from synthesis and
+55,023 after the ECO stage (run eco-4), two `fakeram_256x128` counter banks
+and four `fakeregfile_128x64` accumulator banks.
 
 ![outline](doc/images/mie_outline.svg)
 
@@ -72,64 +72,24 @@ on the SRAMs' typical-only views is an estimate.
 | faults of the project's checks and the bench | each caught | 7 of 7 | `signoff run` |
 | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` on eco-4; at a generated top the models give each port's boundary slack within 9.83 ps of the flat block at SS and 6.94 ps at FF, every difference over 2 ps traced (views-2) | `make views`, `make check-views` |
 
-## Status
+## Release 1.0
 
-Closed: the specification and interface documents, the reference model, the
-two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
-(ten runs, all passing, with coverage and mutants above their bars), the
-constraints by mode, and the flow to a routed GDS on the designed floorplan
-with scan, clock gates, bit slices and the SRAM supply grid. The outline is
-set as constants in the flow settings. The flow's timing now equals
-sign-off's on the same database: the ECO stage and the report stage load one
-corner a session and read the SDC after the parasitics, and their figures
-matched sign-off's to the hundredth of a picosecond on eco-2 and eco-4
-(`runs/correlation-1.rst`). The clock tree stage balances the clock-gate
-subtrees of `clk_core` (`runs/clock-1.rst`), which took sign-off's clock skew
-from 108.9 to 89.7 ps at SS. `signoff/pending` is empty, and the block is
-signed off: the recorded sign-off run on the eco-4 database ended in
-SIGNOFF PASS (`runs/eco-4.rst`), with the project's own checks passing on the
-final database.
+Release 1.0 is commit 698b1f3 (tag `v1.0`), recorded in
+`runs/release-1.rst`. In a clean clone of it, with an empty HOME and
+`build/` linked to the build folder:
 
-The figures come from `make signoff`'s steps at commit b225e4b, run by hand
-after a fault of the ECO stage: its first two-pass run named the setup
-pass's database after a net, and the hold pass then ran alone on the renamed
-files, with the stage's input stamp written as make writes it
-(`runs/eco-4.rst`). The report, view and clock report stages and the
-project's checks ran beside the sign-off run rather than before it. A
-`make signoff` run of the final commit from its first step has not been
-made.
+| step | verdict | time |
+|---|---|---|
+| `make signoff` | SIGNOFF PASS, 30 checks passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels); floorplan, slice, Vt, four-state and scan-shift checks passed | 2,611 s |
+| `signoff run signoff/mie.toml --release` | SIGNOFF PASS, release bars applied, 30 passed, the same 4 with nothing to judge, faults 7 of 7 | 1,872 s |
 
-Open and thin: hold at FF is +5.21 ps, the ECO stage's 5 ps margin. The
-clock-gate balancing equalizes each gate's mean, so the bit-slice columns
-still spread within their gates (the latest sink is 51.2 ps after the mean
-at SS), and it adds 16.7 ps of insertion delay and 22 minutes to the clock
-tree stage; setup after detailed routing did not improve over route-7, and
-the setup pass of the ECO stage repaired a 19.37 ps miss on counter-bank
-write data. The SRAM views are typical only, so every path through an SRAM,
-the power and the IR drop are estimates. Sign-off's own notes on the passing
-run: its DRC deck ran on 54 of the die's 266 windows; equivalence was
-compared with `scan_en` = 0 only, and 93 of 27,558 compare points of the RTL
-comparison rest on 20,000 random cycles.
-
-The hand-off views were checked at a generated top against the flat block
-(`make check-views`, `runs/views-2.rst`). The timing models now hold the
-SDC's derates, which `write_timing_model` sets aside, and the FF model the
-earliest clock-to-output; the largest difference fell from 85.30 ps on the
-views of eco-2 (`runs/views-1.rst`) to 9.83 ps. The check still fails at
-its 5 ps tolerance, at 977 of 1,081 ports at SS and 229 at FF, and that miss
-is open. Every difference over 2 ps at FF, and all but 25 at SS, is one term
-of the `clk_core` pin, which the check measures: its pin drives 17.09 fF of
-wire to a root buffer 123.3 um inside, and a top that computes the pin's
-driver into that capacitance as a lump sees the block's `clk_core`
-registers 8.77 ps later at SS and 5.12 ps later at FF. The other 25 are the
-pins with the longest nets to their first or last cell (`cph_ctr_ready`,
-91.4 um, -5.79 ps). A root buffer and port buffers at the pins would shorten
-these nets; that is a change to the layout, not made. The integration notes
-give the terms to the top level.
-
-The SDC sets no slew limit on clock paths, so no clock-slew script is
-needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
-so no flat timing across a hierarchy is needed.
+`signoff/pending` was empty. The stages' inputs had the content of the
+runs already built, so `make signoff` rebuilt no stage: it ran the clock
+report, the project's checks and the sign-off run on the eco-4 database and
+its views. The figures are those of the table above. Open at release, and
+listed under Status: the views check's miss at its 5 ps tolerance, hold at
+FF at the ECO stage's margin, and the estimates that rest on the SRAMs'
+typical-only views.
 
 ## Building and testing
 
@@ -216,3 +176,62 @@ and Python 3 with pytest.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the run table and the records of runs that decided something |
+
+## Status
+
+Closed: the specification and interface documents, the reference model, the
+two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
+(ten runs, all passing, with coverage and mutants above their bars), the
+constraints by mode, and the flow to a routed GDS on the designed floorplan
+with scan, clock gates, bit slices and the SRAM supply grid. The outline is
+set as constants in the flow settings. The flow's timing now equals
+sign-off's on the same database: the ECO stage and the report stage load one
+corner a session and read the SDC after the parasitics, and their figures
+matched sign-off's to the hundredth of a picosecond on eco-2 and eco-4
+(`runs/correlation-1.rst`). The clock tree stage balances the clock-gate
+subtrees of `clk_core` (`runs/clock-1.rst`), which took sign-off's clock skew
+from 108.9 to 89.7 ps at SS. `signoff/pending` is empty, and the block is
+signed off: the recorded sign-off run on the eco-4 database ended in
+SIGNOFF PASS (`runs/eco-4.rst`), with the project's own checks passing on the
+final database.
+
+The figures come from `make signoff`'s steps at commit b225e4b, run by hand
+after a fault of the ECO stage: its first two-pass run named the setup
+pass's database after a net, and the hold pass then ran alone on the renamed
+files, with the stage's input stamp written as make writes it
+(`runs/eco-4.rst`). The report, view and clock report stages and the
+project's checks ran beside the sign-off run rather than before it. A
+`make signoff` run of the final commit from its first step has not been
+made.
+
+Open and thin: hold at FF is +5.21 ps, the ECO stage's 5 ps margin. The
+clock-gate balancing equalizes each gate's mean, so the bit-slice columns
+still spread within their gates (the latest sink is 51.2 ps after the mean
+at SS), and it adds 16.7 ps of insertion delay and 22 minutes to the clock
+tree stage; setup after detailed routing did not improve over route-7, and
+the setup pass of the ECO stage repaired a 19.37 ps miss on counter-bank
+write data. The SRAM views are typical only, so every path through an SRAM,
+the power and the IR drop are estimates. Sign-off's own notes on the passing
+run: its DRC deck ran on 54 of the die's 266 windows; equivalence was
+compared with `scan_en` = 0 only, and 93 of 27,558 compare points of the RTL
+comparison rest on 20,000 random cycles.
+
+The hand-off views were checked at a generated top against the flat block
+(`make check-views`, `runs/views-2.rst`). The timing models now hold the
+SDC's derates, which `write_timing_model` sets aside, and the FF model the
+earliest clock-to-output; the largest difference fell from 85.30 ps on the
+views of eco-2 (`runs/views-1.rst`) to 9.83 ps. The check still fails at
+its 5 ps tolerance, at 977 of 1,081 ports at SS and 229 at FF, and that miss
+is open. Every difference over 2 ps at FF, and all but 25 at SS, is one term
+of the `clk_core` pin, which the check measures: its pin drives 17.09 fF of
+wire to a root buffer 123.3 um inside, and a top that computes the pin's
+driver into that capacitance as a lump sees the block's `clk_core`
+registers 8.77 ps later at SS and 5.12 ps later at FF. The other 25 are the
+pins with the longest nets to their first or last cell (`cph_ctr_ready`,
+91.4 um, -5.79 ps). A root buffer and port buffers at the pins would shorten
+these nets; that is a change to the layout, not made. The integration notes
+give the terms to the top level.
+
+The SDC sets no slew limit on clock paths, so no clock-slew script is
+needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
+so no flat timing across a hierarchy is needed.
