@@ -49,12 +49,12 @@ clk_cfg    FF       196.0   208.6   215.8   19.7
 ========== ======== ======= ======= ======= =======
 
 The extremes of ``clk_core`` are a bit-slice register of the multiplier and a
-gated register of the counter cache. The port registers lie within 29.6 ps of their clock's mean at SS
-and 16.8 ps at FF.
+gated register of the counter cache. The port registers lie within 29.6 ps
+of their clock's mean at SS and 16.8 ps at FF.
 
 In scan shift both clock pins are driven at 200 MHz from the tester.
 
-The ``clk_core`` pin, on the east edge 9.9 um above the south corner, drives
+The ``clk_core`` pin, on the east edge 9.9 um above the southeast corner, drives
 17.09 fF of wire to the register tree's first buffer (18.7 um away) and the
 root buffer of the main tree (123.3 um away); the ``clk_cfg`` pin drives
 1.15 fF. A top that times the block through its Liberty models computes the

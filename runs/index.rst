@@ -306,3 +306,11 @@ typical-only SRAM views and are estimates.
      -
      - 0 router violations
      - 8,706 (standard cells, sign-off)
+   * - ``rebuild-1`` (every stage from a clean clone of 7fc4ded)
+     - ``make eco report`` in an empty build folder; equal to ``eco-4``
+     - +18.14
+     - 0
+     - +5.21 (report stage)
+     - 0
+     - 0 router violations
+     -

@@ -183,8 +183,10 @@ Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 (ten runs, all passing, with coverage and mutants above their bars), the
 constraints by mode, and the flow to a routed GDS on the designed floorplan
-with scan, clock gates, bit slices and the SRAM supply grid. The outline is
-set as constants in the flow settings. The flow's timing now equals
+with scan, clock gates, bit slices and the SRAM supply grid. The hand-off
+views are built by `make views` and by `make signoff`, and release 1.0
+passed `signoff run --release` (`runs/release-1.rst`). The outline is set
+as constants in the flow settings. The flow's timing now equals
 sign-off's on the same database: the ECO stage and the report stage load one
 corner a session and read the SDC after the parasitics, and their figures
 matched sign-off's to the hundredth of a picosecond on eco-2 and eco-4
@@ -195,14 +197,18 @@ signed off: the recorded sign-off run on the eco-4 database ended in
 SIGNOFF PASS (`runs/eco-4.rst`), with the project's own checks passing on the
 final database.
 
-The figures come from `make signoff`'s steps at commit b225e4b, run by hand
-after a fault of the ECO stage: its first two-pass run named the setup
-pass's database after a net, and the hold pass then ran alone on the renamed
-files, with the stage's input stamp written as make writes it
-(`runs/eco-4.rst`). The report, view and clock report stages and the
-project's checks ran beside the sign-off run rather than before it. A
-`make signoff` run of the final commit from its first step has not been
-made.
+The eco-4 figures first came from `make signoff`'s steps at commit
+b225e4b, with the ECO stage's hold pass run by hand after a fault of the
+stage (`runs/eco-4.rst`). Since then, `make eco report` in a clean clone of
+commit 7fc4ded and an empty build folder rebuilt every stage in 181 minutes
+(`runs/rebuild-1.rst`): the netlist, the placed, routed and ECO databases
+came out equal to those of eco-4 and the GDS equal by geometric XOR, and the
+report stage gave the same +18.14 ps setup and +5.21 ps hold. The only
+difference is that 948 net names of the multiplier carry the checkout's
+path, which yosys takes from the file names that the flow gives it; that is
+open. Release 1.0 (`runs/release-1.rst`) ran `make signoff` and the release
+run in a clean clone of 698b1f3 on the build folder of eco-4, whose stages
+were all up to date.
 
 Open and thin: hold at FF is +5.21 ps, the ECO stage's 5 ps margin. The
 clock-gate balancing equalizes each gate's mean, so the bit-slice columns
