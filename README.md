@@ -44,8 +44,11 @@ passes, setup at SS and hold at FF, each timed as sign-off times it
 (`runs/correlation-1.rst`). `signoff run signoff/mie.toml -j 8 --record` on
 it gave SIGNOFF PASS: 29 checks passed and 5 had nothing to judge (frozen,
 antenna, rebuilt, levels, and record, which the recording run writes). The
-faults check planted all 7 faults and each was caught. Every figure that rests
-on the SRAMs' typical-only views is an estimate.
+faults check planted all 7 faults and each was caught. Release 1.0 ran
+sign-off on the same database again and got the same figures, with the
+record check comparing them (30 passed). The views row comes from run
+views-2 at commit dd7d57d. Every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
