@@ -5,7 +5,9 @@ ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 export DESIGN_NAME = mie
 export DESIGN_NICKNAME = mie
 export PLATFORM = asap7
-export VERILOG_FILES ?= $(addprefix $(MIE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MIE_ROOT)/design.json"))["files"]))'))
+# The sources are named relative to the project's root, from which synthesis
+# runs, so that no name in the netlist holds the checkout's folder.
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MIE_ROOT)/design.json"))["files"]))')
 export SDC_FILE = $(MIE_ROOT)/constraints/mie_func.sdc
 
 # macros

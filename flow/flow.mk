@@ -33,11 +33,13 @@ $(FLOW_DIR)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(update_stamp)
 
 # ORFS's synthesis targets race each other under a parallel make, so its
-# make runs one job at a time.
+# make runs one job at a time. It runs from the project's root, not from
+# FLOW_HOME, so that yosys reads the sources by the relative names of
+# VERILOG_FILES and names no net after the checkout's folder.
 $(FLOW_DIR)/synth/mie.v: $(FLOW_DIR)/synth/inputs.sha
 	rm -rf $(FLOW_DIR)/orfs
 	env time -f "synth: %e s" -o $(@D)/time.txt \
-	$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR)/orfs \
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR)/orfs \
 		NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE_SYNTH)' synth > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; exit 1)
 	cp $(FLOW_DIR)/orfs/reports/asap7/mie/base/synth_stat.txt $(@D)/synth_stat.txt
