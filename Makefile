@@ -2,7 +2,7 @@
 # make test       what CI runs: sign-off of lock, design, bench and mutants, the model's tests,
 #                 the flow through global placement with its early sign-off and floorplan check
 # make model      Murphi models of the counter cache protocol and pipelines (outside CI)
-# make signoff    every stage to GDS, the full sign-off run and the project's own checks
+# make signoff    every stage to GDS, the boundary ECO, both sign-off runs and the project's own checks
 # make views      hand-off views
 # SIGNOFF_FLAGS   extra flags of the full sign-off run, such as --record
 
@@ -19,6 +19,7 @@ all: test
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/boundary.mk
 -include protocol/protocol.mk
 -include scripts/xcheck.mk
 -include scripts/scan_shift.mk
@@ -58,11 +59,23 @@ test-function:
 clean:
 	rm -rf $(BUILD)/mie $(BUILD)/signoff
 
-# every stage to GDS, the views, the whole sign-off run and the project's own checks
-signoff: eco report views check-floorplan clock-report
-	CHECK_PLACED=$(FLOW_DIR)/eco/eco.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
-	MIE_ODB=$(FLOW_DIR)/eco/eco.odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
-	MIE_ODB=$(FLOW_DIR)/eco/eco.odb $(OPENROAD_CHECK) scripts/check_vt.tcl
+# Every stage to GDS, the boundary ECO, the views, both sign-off runs and the
+# project's own checks: release 1.0's configuration on the ECO stage's
+# database, and the boundary configuration on the boundary ECO's.
+BOUNDARY_CONFIG := signoff/mie_boundary.toml
+
+define database_checks
+	CHECK_PLACED=$(FLOW_DIR)/$(1).odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	MIE_ODB=$(FLOW_DIR)/$(1).odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
+	MIE_ODB=$(FLOW_DIR)/$(1).odb $(OPENROAD_CHECK) scripts/check_vt.tcl
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/$(1).odb SCAN_CHAINS=$(FLOW_DIR)/cts/scan_chains.txt
+endef
+
+signoff: eco report boundary boundary-report views check-floorplan clock-report
+	$(call database_checks,eco/eco)
+	$(call database_checks,boundary/boundary)
+	$(MAKE) check-pins
+	$(MAKE) check-views
 	$(MAKE) xcheck
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/eco/eco.odb SCAN_CHAINS=$(FLOW_DIR)/cts/scan_chains.txt
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(BOUNDARY_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)

@@ -778,6 +778,49 @@ track pitch, so the densest edge uses about one track in six.
 Signals route on M2 to M7. M8 and M9 carry only power. Over the macros,
 signals use M5 to M7.
 
+Boundary cells
+~~~~~~~~~~~~~~
+
+A top that times the block through its models computes each of its drivers
+into the block's pin as a lumped capacitance; the block's own timing sees the
+wire from the pin to the first or last cell. The boundary ECO therefore
+keeps each pin one cell close:
+
+- ``clk_core`` gets an entry buffer at its pin, which drives the trunk to the
+  root buffer and to the register tree's first buffer. Before it, the pin
+  drove 17.09 fF of wire to a root buffer 123.3 um inside, and a top saw
+  every ``clk_core`` register 8.77 ps late at SS and 5.12 ps at FF (views-2).
+  The entry buffer is a ``BUFx12``, the size of the tree's own buffers, since
+  it drives the same trunk that the root buffer's input presented.
+  ``clk_cfg`` gets none: its pin drives 1.15 fF to a buffer 5.9 um away, and
+  its term was 0.09 ps at SS and 0.20 ps at FF.
+- Every other switching port whose pin reaches a cell on its net further than
+  the bound has that cell moved to the pin if it is the port's buffer or
+  delay cell alone on the net, or a buffer added at the pin otherwise.
+
+The reach is the sum of the x and y distances from the pin to the farthest
+cell pin on its net. The bound follows from the views check's tolerance of
+5 ps a port and the views-2 residuals (each port's difference less its
+clock's term), whose envelope over the reach was:
+
+============= =========================== ===============================
+reach (um)    largest residual at SS      port
+============= =========================== ===============================
+up to 16      1.68 ps                     ``s_axi_rdata[12]``, 15.9 um
+18.7          2.13 ps                     ``mdc_rd_addr[27]``
+19 to 33      2.46 ps                     ``l2_req_slot[1]``, 32.8 um
+75.0, 91.2    5.61, 5.79 ps               ``l2_req_op[0]``, ``cph_ctr_ready``
+============= =========================== ===============================
+
+At FF no residual passed 1.91 ps. The bound is 20 um, the reach at which the
+envelope first passes 2 ps, rounded up: the level at which the views check
+reports a port as differing. A port within it keeps its pin net's share
+near 2 ps, under half of the tolerance, and leaves the rest to the clock pin
+term, which the entry buffer takes to that of a short pin net, and to the
+models' own interpolation. 57 signal ports of the ECO stage's database reach
+further, up to 91.2 um; ``scripts/check_pins.tcl`` holds the boundary
+database to the bound.
+
 The bit-slice script places these registers in columns next to the accumulator
 macros. Each scripted register must stay within 2 um of its site after
 placement and repair.

@@ -12,7 +12,7 @@ CTS_REPAIR_INPUTS = $(FLOW_DIR)/cts/tree.odb flow/config.mk constraints/mie_func
 GROUTE_INPUTS = $(FLOW_DIR)/cts/cts.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl groute.tcl)
 ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl route.tcl)
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
-VIEWS_INPUTS = $(FLOW_DIR)/eco/eco.odb $(FLOW_DIR)/place/slices.rpt flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
+VIEWS_INPUTS = $(FLOW_DIR)/boundary/boundary.odb $(FLOW_DIR)/place/slices.rpt flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
 	$(addprefix flow/scripts/,setup.tcl views.tcl view_derates.tcl slices_view.tcl)
 ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
@@ -94,8 +94,8 @@ $(FLOW_DIR)/views/mie.lef $(FLOW_DIR)/views/mie.v $(FLOW_DIR)/views/mie_func.sdc
 	$(FLOW_DIR)/views/mie_slices.rpt: \
 	$(FLOW_DIR)/views/mie.spef
 
-# the final layout, as the ECO stage streamed it
-$(FLOW_DIR)/views/mie.gds: $(FLOW_DIR)/eco/eco.gds
+# the final layout, as the boundary ECO streamed it
+$(FLOW_DIR)/views/mie.gds: $(FLOW_DIR)/boundary/boundary.gds
 	@mkdir -p $(@D)
 	cp $< $@.new && mv $@.new $@
 

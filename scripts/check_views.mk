@@ -1,5 +1,5 @@
-VIEWS_CHECK_ODB ?= $(FLOW_DIR)/eco/eco.odb
-VIEWS_CHECK_SPEF ?= $(FLOW_DIR)/eco/eco.spef
+VIEWS_CHECK_ODB ?= $(FLOW_DIR)/boundary/boundary.odb
+VIEWS_CHECK_SPEF ?= $(FLOW_DIR)/boundary/boundary.spef
 VIEWS_CHECK_VIEWS ?= $(FLOW_DIR)/views
 VIEWS_CHECK_DIR ?= $(FLOW_DIR)/views_check
 # largest difference in ps between a port's slack through the views and flat

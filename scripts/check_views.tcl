@@ -15,8 +15,8 @@ proc fail {text} {
 # inputs
 set side [setting MIE_CHECK flat]
 set corner [setting MIE_CORNER SS]
-set odb [setting MIE_ODB build/mie/eco/eco.odb]
-set spef [setting MIE_SPEF build/mie/eco/eco.spef]
+set odb [setting MIE_ODB build/mie/boundary/boundary.odb]
+set spef [setting MIE_SPEF build/mie/boundary/boundary.spef]
 set views_dir [setting MIE_VIEWS build/mie/views]
 set check_dir [setting MIE_CHECK_DIR build/mie/views_check]
 set sdc constraints/mie_func.sdc

@@ -1,5 +1,5 @@
-CLOCK_ODB ?= build/mie/eco/eco.odb
-CLOCK_SPEF ?= build/mie/eco/eco.spef
+CLOCK_ODB ?= build/mie/boundary/boundary.odb
+CLOCK_SPEF ?= build/mie/boundary/boundary.spef
 CLOCK_SPEF_SS ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FF ?= $(CLOCK_SPEF)
 CLOCK_SLICES ?= build/mie/place/slices.rpt

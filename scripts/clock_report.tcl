@@ -13,8 +13,8 @@ proc fail {text} {
 }
 
 # inputs
-set odb [setting MIE_ODB build/mie/eco/eco.odb]
-set spef [setting MIE_SPEF build/mie/eco/eco.spef]
+set odb [setting MIE_ODB build/mie/boundary/boundary.odb]
+set spef [setting MIE_SPEF build/mie/boundary/boundary.spef]
 set corner [setting MIE_CORNER SS]
 set mode [setting MIE_MODE func]
 set slices_file [setting MIE_SLICES build/mie/place/slices.rpt]

@@ -3,10 +3,17 @@ source $::env(FLOW_SCRIPTS)/gds.tcl
 
 # Two passes, each with one corner loaded: setup at the slow corner on the
 # route stage's database, then hold at the fast corner on the first pass's.
+# The boundary ECO runs a boundary pass first, on the ECO stage's database:
+# it puts cells at the pins (boundary.tcl) and routes them, with no timing
+# repair, so that its setup and hold passes read the parasitics of the new
+# layout. MIE_ECO_DIR and MIE_ECO_NAME give its folder and database name.
 set pass $::env(MIE_ECO_PASS)
 set source $::env(MIE_ECO_SOURCE)
-set eco_dir $::env(MIE_BUILD)/eco
-set eco_name [dict get {setup setup hold eco} $pass]
+set eco_dir [expr {[info exists ::env(MIE_ECO_DIR)] ? $::env(MIE_ECO_DIR) : "$::env(MIE_BUILD)/eco"}]
+set eco_name [dict get {setup setup hold eco boundary edit} $pass]
+if {[info exists ::env(MIE_ECO_NAME)]} {
+    set eco_name $::env(MIE_ECO_NAME)
+}
 file mkdir $eco_dir
 read_db $source.odb
 set block [ord::get_db_block]
@@ -41,7 +48,7 @@ read_sdc constraints/mie_func.sdc
 # endpoints by under 0.1 ps (eco-2), and the rest is left to the top level,
 # whose flat timing sees this block's inputs and clock pins through its own
 # wires.
-if {$pass eq "setup"} {
+if {$pass in {setup boundary}} {
     set margin 3
     set slack [worst_slack -max]
 } else {
@@ -49,7 +56,7 @@ if {$pass eq "setup"} {
     set slack [worst_slack -min]
 }
 puts [format "eco: %s pass, worst slack %.2f ps, margin %d ps" $pass $slack $margin]
-if {$slack >= $margin} {
+if {$slack >= $margin && $pass ne "boundary"} {
     puts "eco: the routed database is kept as it is"
     write_db $eco_dir/$eco_name.odb
     write_def $eco_dir/$eco_name.def
@@ -84,14 +91,25 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+# The boundary pass's procedures, and its routing layers
+if {$pass eq "boundary"} {
+    source $::env(FLOW_SCRIPTS)/boundary.tcl
+    boundary_routing_layers
+}
 global_route -start_incremental
 
 buffer_bare_ports eco
 
+# cells at the pins, for the boundary pass: the cells added or moved
+set touched {}
+if {$pass eq "boundary"} {
+    set touched [boundary_cells]
+}
+
 if {$pass eq "setup"} {
     repair_timing -setup -setup_margin $margin -repair_tns 100
     report_worst_slack -max
-} else {
+} elseif {$pass eq "hold"} {
     # delay cells for hold repair alone, as in the clock-tree stage
     unset_dont_use HB*xp67_ASAP7_75t_L
     repair_timing -hold -hold_margin $margin
@@ -106,7 +124,8 @@ set locked {}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+            && $inst ni $touched} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -123,6 +142,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$pass eq "boundary"} {
+    boundary_placed
+}
 
 if {[info exists ::env(ECO_DRY_RUN)]} {
     report_checks -path_delay min -group_path_count 5 -format end
@@ -189,6 +211,9 @@ dict for {name net} $neighbor_nets {
     }
 }
 puts "eco: $cleared nets of the new cells' neighbors to route again"
+if {$pass eq "boundary"} {
+    boundary_unrouted_clock_nets
+}
 global_route -end_incremental -congestion_report_file $eco_dir/${eco_name}_congestion.rpt
 
 # Non-default rules off

@@ -1,6 +1,7 @@
 set view $::env(MIE_VIEW)
 set views_dir $::env(MIE_BUILD)/views
-set final $::env(MIE_BUILD)/eco/eco.odb
+# the final database: the boundary ECO's
+set final $::env(MIE_BUILD)/boundary/boundary.odb
 file mkdir $views_dir
 
 # The abstract's obstructions cover the whole outline on every layer that

@@ -1,0 +1,195 @@
+# Boundary cells, for the boundary pass of the ECO stage (eco.tcl).
+#
+# A top that uses the block's timing models computes its drivers into each
+# pin's capacitance as a lump, while the block's own timing sees the wire
+# between the pin and the first or last cell. The boundary pass keeps that
+# wire short: the clk_core pin gets an entry buffer beside it, and each
+# signal port whose pin net reaches further than the bound has its port cell
+# moved to the pin, or a buffer added there. The bound and its derivation
+# are in the specification's floorplan section.
+
+# Sum of x and y distance, in um, from a port's pin to the farthest cell pin
+# on its net.
+proc pin_net_reach {port} {
+    set box [$port getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $px) + abs($y - $py))}]
+    }
+    return [ord::dbu_to_microns $reach]
+}
+
+# The ports whose nets switch, clocks included: ports on a net with a cell
+# and without a tie cell. Supply pins, inputs that nothing reads and outputs
+# that a tie cell holds are left out.
+proc switching_ports {} {
+    set ports {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        set tied 0
+        foreach iterm $iterms {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+# The cell on a port's net once a buffer has been put at the port: the
+# buffer alone. insert_buffer appends a number to the names that it is
+# given, so the buffer is found by its connection.
+proc port_cell {port} {
+    set iterms [[$port getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        error "boundary: [$port getName] has [llength $iterms] cells on its net after its buffer went in"
+    }
+    return [[lindex $iterms 0] getInst]
+}
+
+# A cell's lower left corner that puts its middle at a port's pin, pulled
+# inside the core. Legalization then takes it to the nearest free site.
+proc location_at_pin {port master} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$port getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - $height / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    return [list $x $y]
+}
+
+# The clock entry buffer: the clock's pin net is cut at the pin, and the
+# buffer drives what the pin drove, the trunk to the root buffer and the
+# register tree's first buffer.
+proc boundary_clock_entry {clock buffer_cell} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $clock]
+    set before [pin_net_reach $port]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    lassign [location_at_pin $port $master] x y
+    set name boundary_entry_$clock
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+    set inst [port_cell $port]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setSigType CLOCK
+            set trunk [$iterm getNet]
+        }
+    }
+    puts [format "boundary: %s entry buffer %s (%s) drives %s, the pin net reached %.1f um" \
+        $clock [$inst getName] $buffer_cell [$trunk getName] $before]
+    return $inst
+}
+
+# Port cells at the pins. An input whose net has one load that is a buffer or
+# a delay cell, and an output whose net has only its driver and that is a
+# buffer, have that cell moved to the pin. Any other port beyond the bound
+# gets a buffer at the pin. Returns the cells moved or added.
+proc boundary_port_cells {bound buffer_cell} {
+    set block [ord::get_db_block]
+    set touched {}
+    set moved 0
+    set added 0
+    foreach port [switching_ports] {
+        set reach [pin_net_reach $port]
+        if {$reach <= $bound || [[$port getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set net [$port getNet]
+        set iterms [$net getITerms]
+        set inst [[lindex $iterms 0] getInst]
+        if {[llength $iterms] == 1 && [is_buffer $inst]} {
+            lassign [location_at_pin $port [$inst getMaster]] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend touched $inst
+            incr moved
+            puts [format "boundary: %s %s, %.1f um from its pin, moves to it" [$port getName] [$inst getName] $reach]
+            continue
+        }
+        lassign [location_at_pin $port [[ord::get_db] findMaster $buffer_cell]] x y
+        set name boundary_port_[string map {[ _ ] _} [$port getName]]
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {[$port getIoType] eq "OUTPUT"} {
+            insert_buffer -load_pins [get_ports [$port getName]] -buffer_cell $buffer_cell \
+                -location $location -buffer_name $name -net_name $name
+        } else {
+            insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location $location \
+                -buffer_name $name -net_name $name
+        }
+        set inst [port_cell $port]
+        lappend touched $inst
+        incr added
+        puts [format "boundary: %s, %.1f um to its farthest cell, gets %s at its pin" [$port getName] $reach [$inst getName]]
+    }
+    puts "boundary: $moved port cells moved to their pins, $added buffers added, bound $bound um"
+    return $touched
+}
+
+# The largest reach of any switching port, with its name
+proc worst_pin_net_reach {} {
+    set worst 0.0
+    set worst_port ""
+    foreach port [switching_ports] {
+        set reach [pin_net_reach $port]
+        if {$reach > $worst} {
+            set worst $reach
+            set worst_port [$port getName]
+        }
+    }
+    return [list $worst $worst_port]
+}
+
+# Hooks of the boundary pass in eco.tcl
+
+# The boundary pass routes the clk_core trunk again, from the entry buffer
+# to the root buffer 123 um away. Among the signal wires on M4 and M5 the
+# router took it in 49 pieces joined by M3 jogs, and the root buffer's input
+# came 29 ps later than on the route stage's trunk (boundary-1), so clock
+# nets that this pass routes use M6 and M7.
+proc boundary_routing_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-$::env(MAX_ROUTING_LAYER)
+}
+
+# the edits: the clock entry buffer and the port cells, with the settings of
+# flow/boundary.mk
+proc boundary_cells {} {
+    set touched [list [boundary_clock_entry clk_core $::env(MIE_ENTRY_BUFFER)]]
+    lappend touched {*}[boundary_port_cells $::env(MIE_PIN_NET_BOUND) BUFx2_ASAP7_75t_L]
+    return $touched
+}
+
+# the farthest reach once the cells are legal
+proc boundary_placed {} {
+    lassign [worst_pin_net_reach] reach port
+    puts [format "boundary: after legalization the farthest reach is %.1f um, at %s" $reach $port]
+}
+
+# the clock nets that lost their wires, which route on the boundary pass's
+# clock layers
+proc boundary_unrouted_clock_nets {} {
+    set clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
+            lappend clock_nets [$net getName]
+        }
+    }
+    puts "boundary: [llength $clock_nets] clock nets to route again: [join $clock_nets {, }]"
+}
