@@ -314,3 +314,35 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      -
+   * - ``boundary-1`` (boundary ECO on ``eco-4``, trunk on M4 and M5)
+     - boundary ECO, views check passed; trunk rerouted in 49 pieces
+     - +2.83
+     - 0
+     - +5.09 (report stage)
+     -
+     - 0 router violations
+     -
+   * - ``rebuild-2`` (every stage, sources named relative to the root)
+     - ``make eco report`` in an empty build folder; equal to ``eco-4``
+     - +18.14
+     - 0
+     - +5.21 (report stage)
+     -
+     - 0 router violations
+     -
+   * - ``boundary-2`` (boundary ECO on ``rebuild-2``, trunk on M6 and M7)
+     - boundary ECO, views check passed; one port path at +4.02
+     - +4.02
+     - 0
+     - +5.64 (report stage)
+     -
+     - 0 router violations
+     -
+   * - ``boundary-3`` (boundary ECO, moved input buffers sized as the SDC's driver)
+     - boundary ECO, views check passed, sign-off of its configuration
+     - +14.11
+     - 0
+     - +5.64 (sign-off)
+     -
+     - 0 router violations
+     - 8,706.5 (standard cells, sign-off)

@@ -102,11 +102,21 @@ proc boundary_clock_entry {clock buffer_cell} {
 # a delay cell, and an output whose net has only its driver and that is a
 # buffer, have that cell moved to the pin. Any other port beyond the bound
 # gets a buffer at the pin. Returns the cells moved or added.
-proc boundary_port_cells {bound buffer_cell} {
+#
+# At the pin, an input's cell drives the wire that the top's driver drove
+# before, which the SDC models as input_cell (BUFx4_ASAP7_75t_L). A moved
+# input buffer smaller than that takes its size, and an added input buffer
+# is one: in boundary-2, the cph_ctr_ready buffer (BUFx2) drove its 91 um
+# from the pin with a 191 ps transition and left the block's one setup path
+# under 20 ps (+4.02 ps at SS). Delay cells keep their size, which hold
+# repair chose. An output's cell drives the pin alone.
+proc boundary_port_cells {bound input_cell output_cell} {
     set block [ord::get_db_block]
     set touched {}
     set moved 0
+    set resized 0
     set added 0
+    set input_master [[ord::get_db] findMaster $input_cell]
     foreach port [switching_ports] {
         set reach [pin_net_reach $port]
         if {$reach <= $bound || [[$port getNet] getSigType] eq "CLOCK"} {
@@ -116,14 +126,23 @@ proc boundary_port_cells {bound buffer_cell} {
         set iterms [$net getITerms]
         set inst [[lindex $iterms 0] getInst]
         if {[llength $iterms] == 1 && [is_buffer $inst]} {
+            set master [$inst getMaster]
+            set note ""
+            if {[$port getIoType] eq "INPUT" && [string match BUF* [$master getName]]
+                    && [$master getWidth] < [$input_master getWidth]} {
+                set note ", resized from [$master getName] to $input_cell"
+                $inst swapMaster $input_master
+                incr resized
+            }
             lassign [location_at_pin $port [$inst getMaster]] x y
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             lappend touched $inst
             incr moved
-            puts [format "boundary: %s %s, %.1f um from its pin, moves to it" [$port getName] [$inst getName] $reach]
+            puts [format "boundary: %s %s, %.1f um from its pin, moves to it%s" [$port getName] [$inst getName] $reach $note]
             continue
         }
+        set buffer_cell [expr {[$port getIoType] eq "OUTPUT" ? $output_cell : $input_cell}]
         lassign [location_at_pin $port [[ord::get_db] findMaster $buffer_cell]] x y
         set name boundary_port_[string map {[ _ ] _} [$port getName]]
         set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -139,7 +158,7 @@ proc boundary_port_cells {bound buffer_cell} {
         incr added
         puts [format "boundary: %s, %.1f um to its farthest cell, gets %s at its pin" [$port getName] $reach [$inst getName]]
     }
-    puts "boundary: $moved port cells moved to their pins, $added buffers added, bound $bound um"
+    puts "boundary: $moved port cells moved to their pins ($resized resized), $added buffers added, bound $bound um"
     return $touched
 }
 
@@ -172,7 +191,7 @@ proc boundary_routing_layers {} {
 # flow/boundary.mk
 proc boundary_cells {} {
     set touched [list [boundary_clock_entry clk_core $::env(MIE_ENTRY_BUFFER)]]
-    lappend touched {*}[boundary_port_cells $::env(MIE_PIN_NET_BOUND) BUFx2_ASAP7_75t_L]
+    lappend touched {*}[boundary_port_cells $::env(MIE_PIN_NET_BOUND) BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L]
     return $touched
 }
 
