@@ -23,44 +23,52 @@ against ``clk_cfg`` at the boundary, and every other functional port against
 
 The SDC times each data port against the clock arrival at a register inside
 the block, with a minimum input and output delay of 0 ps. The block's hold
-repair leaves at least 5 ps of hold slack at FF on every input, and sign-off
-of run eco-4 read +6.4 ps on ``cph_pad_data[12]`` and ``l2_req_op[0]``. A
+repair leaves at least 5 ps of hold slack at FF on every input. On the
+boundary ECO's database (run boundary-3), flat timing as sign-off times it
+reads +6.00 ps on ``cph_pad_data[12]``, the worst input, and the worst
+input of each interface is: L2 +13.71 ps, cipher +6.00 ps, metadata
++10.91 ps, AXI4-Lite +7.91 ps, resets +42.01 ps, scan +20.71 ps. A
 neighbour whose launching clock arrives earlier than the block's registers,
 or whose output changes sooner after the edge, must add that difference as
-delay on its side. Through the FF model the worst inputs read 1.44 ps
-(cipher) and 2.21 ps (L2) of hold slack, up to 6.94 ps less than the flat
-block gives them, and the outputs up to 6.79 ps more (run views-2), mostly by
-the ``clk_core`` pin term below: a top that judges output hold through the
-model must take 5.12 ps off each ``clk_core`` output's hold slack.
+delay on its side. Through the FF model every port reads within 0.82 ps of
+those figures (``make check-views``, run boundary-3).
 
 The insertion delay from each clock pin to the block's sinks (registers and
 SRAM clock pins, rising edge, midway between early and late) on the final
-database of run eco-4, from ``make clock-report``, is given below in ps. Scan
-shift gives the same figures. The top level balances its tree to the mean,
-against which the port budgets count.
+database, the boundary ECO's of run boundary-3, from ``make clock-report``,
+is given below in ps. Scan shift gives the same figures. The top level
+balances its tree to the mean, against which the port budgets count.
 
 ========== ======== ======= ======= ======= =======
 clock      corner   min     mean    max     skew
 ========== ======== ======= ======= ======= =======
-clk_core   SS       303.1   341.6   392.8   89.7
-clk_core   FF       183.2   207.8   233.1   49.9
-clk_cfg    SS       339.6   353.3   363.5   24.0
-clk_cfg    FF       196.0   208.6   215.8   19.7
+clk_core   SS       310.8   349.2   400.5   89.6
+clk_core   FF       190.9   215.5   240.6   49.7
+clk_cfg    SS       339.6   353.2   363.5   24.0
+clk_cfg    FF       196.0   208.6   215.6   19.5
 ========== ======== ======= ======= ======= =======
 
-The extremes of ``clk_core`` are a bit-slice register of the multiplier and a
-gated register of the counter cache. The port registers lie within 29.6 ps
-of their clock's mean at SS and 16.8 ps at FF.
+The extremes of ``clk_core`` are a gated register of the counter cache and a
+bit-slice register of the multiplier. The port registers lie within 29.6 ps
+of their clock's mean at SS and 16.9 ps at FF. The ``clk_core`` entry buffer
+of the boundary ECO moved every ``clk_core`` sink by about 7.6 ps (the
+means of release 1.0 were 341.6 ps at SS and 207.8 ps at FF), so the two
+clocks' means now differ by 4.0 ps at SS and 6.9 ps at FF, ``clk_core``
+the earlier at SS and the later at FF.
 
 In scan shift both clock pins are driven at 200 MHz from the tester.
 
-The ``clk_core`` pin, on the east edge 9.9 um above the southeast corner, drives
-17.09 fF of wire to the register tree's first buffer (18.7 um away) and the
-root buffer of the main tree (123.3 um away); the ``clk_cfg`` pin drives
-1.15 fF. A top that times the block through its Liberty models computes the
-driver of ``clk_core`` into that capacitance as a lump, and then sees the
-block's ``clk_core`` registers 8.77 ps later at SS and 5.12 ps later at FF
-than the flat block does (run views-2). ``clk_cfg`` differs by under 0.2 ps.
+The ``clk_core`` pin, on the east edge 9.9 um above the southeast corner,
+drives only the entry buffer ``boundary_entry_clk_core12919``
+(``BUFx12_ASAP7_75t_L``), 1.5 um from it, which drives the trunk to the
+register tree's first buffer and to the root buffer of the main tree,
+123 um west. The ``clk_cfg`` pin drives the first of its tree's balance
+buffers (``BUFx4_ASAP7_75t_L``) 5.9 um from it. A top that times the block
+through its Liberty models computes the driver of each clock into its pin
+as a lumped load; with the entry buffer that differs from the flat block by
+0.05 ps at SS and 0.31 ps at FF on ``clk_core``, and 0.09 and 0.20 ps on
+``clk_cfg`` (run boundary-3). Release 1.0's pin, which drove 17.09 fF of
+trunk itself, differed by 8.77 and 5.12 ps (run views-2).
 
 
 Resets and power-up
@@ -148,7 +156,8 @@ top level places in every sub-partition: the keep-out is the top level's. The
 block puts no rows, cells, or signal or clock wires there, and only its M8
 and M9 straps cross it, so the top level may place the monitor and route to
 it below M8. The abstract's obstructions leave the keep-out open on M1 to M7
-and the Vt layers, and the views check tests that (run views-2). The
+and the Vt layers, and the views check tests that (runs views-2 and
+boundary-3). The
 abstract's outline is the whole rectangle, with no overlap shape, so the top
 places the monitor there as a fixed instance.
 
@@ -163,12 +172,24 @@ east        ``s_axi_*``, ``clk_core``,             M4, below the keep-out
             ``clk_cfg``, resets, ``scan_*``
 =========== ====================================== ===================================
 
-The pins' layers and edges above are those of the abstract of run eco-4.
+The pins' layers and edges above are those of the abstract of run
+boundary-3.
 The block routes signals on M2 to M7, with cell pins on M1, and uses M8 and
-M9 only for power; the sign-off run of eco-4 found no signal wire below M2
-or above M7. The abstract obstructs M1 to M9 over the whole outline apart
+M9 only for power; the floorplan check on the database of run boundary-3
+found no signal wire below M2 or above M7. The abstract obstructs M1 to M9 over the whole outline apart
 from the keep-out below M8, so the top routes over the block on no layer and
 reaches it only at its pins.
+
+Every switching pin reaches the cells on its net within 20 um, the bound
+of the MADELEINE-MIE Specification, section Floorplan, so that a top's
+lumped view of the pin holds (``scripts/check_pins.tcl``; farthest
+19.8 um, ``cph_ctr_block[51]``). On release 1.0's database 58 pins reached
+further, up to 123.4 um (``clk_core``) and 91.2 um (``cph_ctr_ready``).
+The boundary ECO added the ``clk_core`` entry buffer at its pin and moved
+the port cells of the other 57 to their pins, where they now lie within
+5.6 um; the four moved input buffers that were smaller than the SDC's
+driver took its size, ``BUFx4_ASAP7_75t_L``. Tied outputs and unread
+inputs (119 pins) have no switching net and are left out.
 
 
 Power
@@ -181,8 +202,8 @@ of M8 and M9 at 7.2 um, M7 straps at 21.6 um, M5 and M6 straps at 5.4 um and
 the M1 and M2 rails; it is described in the MADELEINE-MIE Specification,
 section Power.
 
-Sign-off of run eco-4 gives the block 74.17 mW at TT on the bench's
-workload (5,727.8 ns), of which 49.10 mW is in the SRAMs' views, 5.10 mW
+Sign-off of run boundary-3 gives the block 74.20 mW at TT on the bench's
+workload (5,727.8 ns), of which 49.10 mW is in the SRAMs' views, 5.11 mW
 in the clock trees and 0.86 mW leakage. Its static IR drop, fed over all
 its M9 straps, is 1.38% (9.67 mV) on ``VDD`` and 1.49% (10.4 mV) on
 ``VSS``, under the block's share of 2% on each rail. The IR-drop limit of
@@ -217,14 +238,15 @@ them.
 Hand-off views
 --------------
 
-``make views`` builds the views from the ECO stage's database
-(``build/mie/eco/eco.odb``), and ``make signoff`` builds them too. None is
-committed. Each timing model comes from a session with one corner loaded.
+``make views`` builds the views from the boundary ECO's database
+(``build/mie/boundary/boundary.odb``), and ``make signoff`` builds them too.
+None is committed. Each timing model comes from a session with one corner
+loaded.
 
 ====================== ====================================== ==================================================
 view                   path under ``build/mie/views/``        content
 ====================== ====================================== ==================================================
-GDS                    ``mie.gds``                            final layout, as the ECO stage streamed it
+GDS                    ``mie.gds``                            final layout, as the boundary ECO streamed it
 LEF                    ``mie.lef``                            abstract: pins, supply straps, obstructions open
                                                               below M8 over the keep-out
 Liberty, SS            ``mie_ss.lib``                         timing model for setup: checks and latest
@@ -262,18 +284,28 @@ How to use the timing models:
   ``max_clock_tree_path`` arcs without derates. OpenSTA uses them only with
   ideal clocks; the top propagates its clocks.
 
-What the views were checked against (run views-2, ``make check-views``): a
-generated top that puts every signal pin of the abstract on a top port, read
-with the LEF and each model in its own session, the mode SDC's budgets and
-drivers at the top, setup at SS and hold at FF, against sign-off's timing of
-the flat block for the same 1,081 timed ports. The largest difference is
-9.83 ps at SS and 6.94 ps at FF. Every difference over 2 ps at FF, and all
-but 25 at SS, is the ``clk_core`` pin term given under Clocks; the other 25
-are the pins with the longest nets to their first or last cell (up to
-5.79 ps, pessimistic on inputs and up to 2.78 ps optimistic on outputs). The
-check tests that the abstract leaves the keep-out open below M8. Not
-checked: shift mode, TT, setup at FF and hold at SS, the netlist and SPEF at
-a top, the pins' geometry, and a top with a clock tree of its own.
+What the views were checked against (run boundary-3, ``make
+check-views``): a generated top that puts every signal pin of the abstract
+on a top port, read with the LEF and each model in its own session, the mode
+SDC's budgets and drivers at the top, setup at SS and hold at FF, against
+sign-off's timing of the flat block for the same 1,081 timed ports. Every
+port is within the check's 5 ps: the largest difference is 2.14 ps at SS
+(``mdc_rd_addr[27]``, an output 18.7 um from its cell, models optimistic)
+and 1.13 ps at FF, and only that port differs by more than 2 ps. The
+clock pin terms are those given under Clocks. On release 1.0's views the
+largest difference was 9.83 ps at SS and 6.94 ps at FF (run views-2), from
+the ``clk_core`` pin's trunk and the pins with the longest nets to their
+first or last cell, which the boundary ECO shortened. The check tests that
+the abstract leaves the keep-out open below M8. Not checked: shift mode,
+TT, setup at FF and hold at SS, the netlist and SPEF at a top, the pins'
+geometry, and a top with a clock tree of its own.
+
+What the boundary ECO changed against release 1.0's database, from the
+sign-off frozen check of run boundary-3: 2 cells added (the entry buffer
+and one hold buffer), none removed, 4 resized (the moved input buffers), 57
+moved (the port cells) and 168 nets routed again. Kept unchanged and
+checked: the logic (only buffers and sizes differ), the ports, the pins'
+shapes, their order on each edge, and the outline.
 
 The kit's Liberty views of both SRAM macros are typical-only. The block times
 them with a 10% derate, so every figure that rests on an SRAM is an estimate:

@@ -796,7 +796,13 @@ keeps each pin one cell close:
   its term was 0.09 ps at SS and 0.20 ps at FF.
 - Every other switching port whose pin reaches a cell on its net further than
   the bound has that cell moved to the pin if it is the port's buffer or
-  delay cell alone on the net, or a buffer added at the pin otherwise.
+  delay cell alone on the net, or a buffer added at the pin otherwise. At
+  the pin an input's cell drives the wire that the top's driver drove, which
+  the SDC models as a ``BUFx4``, so a moved input buffer smaller than that
+  takes its size and an added one is a ``BUFx4``; delay cells keep the size
+  that hold repair chose.
+- The clock nets that the ECO routes again, the trunk from the entry buffer
+  among them, use M6 and M7, above the signal wires of M2 to M5.
 
 The reach is the sum of the x and y distances from the pin to the farthest
 cell pin on its net. The bound follows from the views check's tolerance of
@@ -819,7 +825,9 @@ near 2 ps, under half of the tolerance, and leaves the rest to the clock pin
 term, which the entry buffer takes to that of a short pin net, and to the
 models' own interpolation. 57 signal ports of the ECO stage's database reach
 further, up to 91.2 um; ``scripts/check_pins.tcl`` holds the boundary
-database to the bound.
+database to the bound. On the boundary database the moved cells lie within
+5.6 um of their pins, and the views check's largest difference is 2.14 ps
+at SS and 1.13 ps at FF (run boundary-3).
 
 The bit-slice script places these registers in columns next to the accumulator
 macros. Each scripted register must stay within 2 um of its site after

@@ -3,8 +3,8 @@ Boundary ECO with the moved input buffers sized (boundary-3)
 
 ``make boundary boundary-report check-pins views check-views`` on the ECO
 stage's database of rebuild-2, which equals eco-4's
-(``runs/rebuild-2.rst``), with the boundary pass of boundary-2 and one
-change: a moved input buffer smaller than the SDC's input driver
+(``runs/rebuild-2.rst``), with the stages of commit 374100b: the boundary
+pass of boundary-2 and one change, a moved input buffer smaller than the SDC's input driver
 (``BUFx4_ASAP7_75t_L``) takes that size, since at the pin it drives the wire
 that the top's driver drove before. Then, in the same build:
 

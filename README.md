@@ -9,17 +9,18 @@ per-slot partial tag through a one-cycle read-XOR-write loop, fills are
 verified against the tag read from memory, and evicts emit a fresh tag under a
 bumped counter from a 512-entry counter cache. The block is hardened flat in
 ASAP7 at 1.125 GHz (889 ps), with 49,686 standard cells from synthesis and
-55,023 after the ECO stage (run eco-4), two `fakeram_256x128` counter banks
-and four `fakeregfile_128x64` accumulator banks.
+55,025 after the boundary ECO (run boundary-3), two `fakeram_256x128`
+counter banks and four `fakeregfile_128x64` accumulator banks.
 
 ![outline](doc/images/mie_outline.svg)
 
-The outline of the final database (run eco-4, `scripts/outline_picture.py`):
-the six macros by instance, the northeast keep-out and the pins by interface
-and edge. The routed layout of the same run is `doc/images/mie_routed.png`
-(signal wires on M2 red, M3 green and M4 blue, `scripts/routed_picture.py`),
-and the placed database of run eco-2, with macros, flops, bit slices and
-clock gates, is `doc/images/mie_placed.png` (`scripts/layout_picture.py`).
+The outline of the final database (run boundary-3,
+`scripts/outline_picture.py`, which drew the same picture from eco-4): the
+six macros by instance, the northeast keep-out and the pins by interface and
+edge. The routed layout of boundary-3 is `doc/images/mie_routed.png` (signal
+wires on M2 red, M3 green and M4 blue, `scripts/routed_picture.py`), and
+the placed database of run eco-2, with macros, flops, bit slices and clock
+gates, is `doc/images/mie_placed.png` (`scripts/layout_picture.py`).
 
 ## RTL freeze
 
@@ -35,25 +36,26 @@ test.
 
 ## Targets and results
 
-Figures come from the ECO stage's database of run eco-4 (`runs/eco-4.rst`),
-built by `make signoff SIGNOFF_FLAGS=--record` from commit c516f74 and the
-ECO stage of commit b225e4b: the whole flow rebuilt from placement, with the
-clock-gate subtrees balanced (`runs/clock-1.rst`), detailed routing to zero
-router violations (route-8, `runs/route-8.rst`), and the ECO stage's two
-passes, setup at SS and hold at FF, each timed as sign-off times it
-(`runs/correlation-1.rst`). `signoff run signoff/mie.toml -j 8 --record` on
-it gave SIGNOFF PASS: 29 checks passed and 5 had nothing to judge (frozen,
-antenna, rebuilt, levels, and record, which the recording run writes). The
-faults check planted all 7 faults and each was caught. Release 1.0 ran
-sign-off on the same database again and got the same figures, with the
-record check comparing them (30 passed). The views row comes from run
-views-2 at commit dd7d57d. Every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Figures come from the boundary ECO's database of run boundary-3
+(`runs/boundary-3.rst`), built by the stages of commit 374100b, in a build
+folder whose every stage was
+built from empty (rebuild-2, `runs/rebuild-2.rst`, equal to eco-4, which
+release 1.0 signed off). The boundary ECO puts a `clk_core` entry buffer at
+its pin and moves the port cells of the 57 pins that reached further than
+20 um to their pins, on the ECO stage's database, then runs the ECO stage's
+setup pass at SS and hold pass at FF. `signoff run signoff/mie_boundary.toml
+-j 8 --record` on it gave SIGNOFF PASS: 29 checks passed, and lock, antenna,
+rebuilt, levels and record (which the recording run writes) had nothing to
+judge; the lock had no locked files beside that build's clone. The faults
+check planted all 8 faults and each was caught. Release 1.0's
+configuration, `signoff/mie.toml`, passed on the ECO stage's database of the
+same build with every figure equal to eco-4's. Every figure that rests on
+the SRAMs' typical-only views is an estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +18.14 ps at SS, +132.82 ps at TT, +184.93 ps at FF in func; met in shift | `signoff run` |
-| hold, 8 ps uncertainty | slack >= 0 | +5.21 ps at FF, +11.02 ps at TT, +19.49 ps at SS, in both modes | `signoff run` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
@@ -65,19 +67,21 @@ typical-only views is an estimate.
 | sliced registers within 2 um of their sites | every one | 768 of 768 on the final database | `scripts/check_slices.tcl` |
 | no unknown control output after reset | none | 12 control outputs known in all 915 cycles | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
-| cells | about 50,000 | 55,023 standard cells after the ECO stage (8,706.0 um2, without fill, decap and taps) | `signoff run` |
-| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,366 um of wire, 560,318 vias | `signoff run` |
+| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | `signoff run` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | `signoff run` |
 | static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | `signoff run` |
-| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.17 mW, of which 49.10 mW in the SRAMs' views and 5.10 mW in the clock trees | `signoff run` |
-| clock tree | sign-off | skew 89.7 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | `signoff run`, `make clock-report` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | `signoff run` |
+| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | `signoff run`, `make clock-report` |
 | port buffers | every port | every port meets a buffer | `signoff run` |
-| utilization | as sign-off counts it | 52.05% of the core on the ECO database | `signoff run` |
-| faults of the project's checks and the bench | each caught | 7 of 7 | `signoff run` |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` on eco-4; at a generated top the models give each port's boundary slack within 9.83 ps of the flat block at SS and 6.94 ps at FF, every difference over 2 ps traced (views-2) | `make views`, `make check-views` |
+| utilization | as sign-off counts it | 52.05% of the core on the boundary database | `signoff run` |
+| faults of the project's checks and the bench | each caught | 8 of 8 | `signoff run` |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` on boundary-3; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | `make views`, `make check-views` |
+| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | `make check-pins` |
+| boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | `signoff run` (frozen) |
 
 ## Release 1.0
 
-Release 1.0 is commit 698b1f3 (tag `v1.0`), recorded in
+Release 1.0 is commit 698b1f3, recorded in
 `runs/release-1.rst`. In a clean clone of it, with an empty HOME and
 `build/` linked to the build folder:
 
@@ -89,10 +93,24 @@ Release 1.0 is commit 698b1f3 (tag `v1.0`), recorded in
 `signoff/pending` was empty. The stages' inputs had the content of the
 runs already built, so `make signoff` rebuilt no stage: it ran the clock
 report, the project's checks and the sign-off run on the eco-4 database and
-its views. The figures are those of the table above. Open at release, and
-listed under Status: the views check's miss at its 5 ps tolerance, hold at
-FF at the ECO stage's margin, and the estimates that rest on the SRAMs'
-typical-only views.
+its views. Its figures are eco-4's: setup +18.14 ps at SS, hold +5.21 ps at
+FF, 55,023 cells, 74.17 mW. Open at release: the views check's miss at its
+5 ps tolerance (closed by the boundary ECO), hold at FF at the ECO stage's
+margin, and the estimates that rest on the SRAMs' typical-only views.
+
+## Release 1.1
+
+Release 1.1 is to be the boundary ECO's database, signed off by
+`signoff/mie_boundary.toml`, from a clean clone of one commit and an empty
+build folder: `make signoff`, which builds release 1.0's database, the
+boundary ECO and the views and runs both configurations, then
+`signoff run signoff/mie_boundary.toml --release`. That run has not been
+made yet. What stands so far (`runs/boundary-3.rst`): on a build folder
+whose every stage was built from empty, the boundary configuration passed
+sign-off (29 passed, lock not compared) and release 1.0's configuration
+passed on its own database with release 1.0's figures, and `make
+signoff`'s project checks passed with its two sign-off commands printed in
+place of running them.
 
 ## Building and testing
 
@@ -110,14 +128,23 @@ minutes in a clean clone with an empty HOME (commits 5697cba, c516f74 and
 b225e4b, each beside other runs), against 17 to 31 minutes one part at a
 time.
 
-`make signoff` builds every stage to the ECO database, the report stage,
-the hand-off views and the clock report, runs the floorplan check on the
-placed and on the final database, the slice, Vt, four-state and scan-shift
-checks on the final database, and then `signoff run signoff/mie.toml`. Other
+`make signoff` builds every stage to the ECO stage's database (release
+1.0's), its report stage, the boundary ECO and its report stage, the
+hand-off views and the clock report; runs the floorplan, slice, Vt and
+scan-shift checks on both databases, the pin net check and the views check
+on the boundary database, and the four-state check; and then `signoff run
+signoff/mie.toml` (release 1.0's configuration, on the ECO stage's database)
+and `signoff run signoff/mie_boundary.toml` (on the boundary ECO's database,
+with its `[frozen]` table against release 1.0's). The two configurations
+share `signoff/mie_block.toml`. From an empty build folder the stages take
+about two hours to the ECO stage and half an hour more for the boundary ECO
+(rebuild-2, boundary-3), and each sign-off run about half an hour. Other
 targets: `make model` (Murphi models, outside CI, about 3 minutes), `make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
-final`, `make eco`, `make report` (the final database's timing, one corner a
-session), `make views`, `make clock-report` (insertion delay and skew by
+final`, `make eco`, `make report` (the ECO stage's timing, one corner a
+session), `make boundary`, `make boundary-report`, `make check-pins` (each
+switching pin within 20 um of its cells, on the boundary database), `make
+views`, `make clock-report` (insertion delay and skew by
 sink group, at SS and FF in both modes), `make check-views` (boundary timing
 through the LEF and Liberty views at a generated top against the flat
 block). The flow reruns a stage when the
@@ -125,14 +152,19 @@ content of its inputs changes. `ECO_DRY_RUN=1` stops the ECO stage's script
 before routing. `scripts/ir_trial.tcl` compares trial power grids on a placed
 database (not a sign-off check; see its header).
 `make check-floorplan-as-built` runs the floorplan check on
-`build/mie/place/place.odb` as it stands, without rebuilding it.
+`build/mie/place/place.odb` as it stands, without rebuilding it, and `make
+check-pins-as-built` the pin net check on the boundary database as it
+stands. The boundary ECO's settings, the pin net bound and the entry
+buffer, are in `flow/boundary.mk`, so that a change to them reruns that
+stage alone.
 
 The hand-off views, none of them committed, from `make views` (which
-`make signoff` runs), on the final database `build/mie/eco/eco.odb`:
+`make signoff` runs), on the final database
+`build/mie/boundary/boundary.odb`:
 
 | view | path | made by |
 |---|---|---|
-| GDS | `build/mie/views/mie.gds` | the ECO stage's stream, copied |
+| GDS | `build/mie/views/mie.gds` | the boundary ECO's stream, copied |
 | LEF abstract | `build/mie/views/mie.lef` | `flow/scripts/views.tcl`, layout session |
 | Liberty, SS (setup) | `build/mie/views/mie_ss.lib` | `flow/scripts/views.tcl`, SS sessions |
 | Liberty, FF (hold) | `build/mie/views/mie_ff.lib` | `flow/scripts/views.tcl`, FF sessions |
@@ -145,9 +177,11 @@ Their use at a top level is described in `doc/integration.rst`, section
 Hand-off views.
 
 The sign-off faults check (`signoff run signoff/mie.toml --only faults`)
-plants each `[[fault]]` of `signoff/mie.toml` in a copy of the project and its
-build, and needs the placed database: `make place` first. Five faults belong
-to the project's own checks and two to the bench:
+plants each `[[fault]]` of the configuration in a copy of the project and
+its build, and needs the placed database: `make place` first. The seven in
+`signoff/mie_block.toml` serve both configurations: five belong to the
+project's own checks and two to the bench. `signoff/mie_boundary.toml`
+adds an eighth, which needs the boundary database too:
 
 | fault | planted by | caught by |
 |---|---|---|
@@ -158,6 +192,7 @@ to the project's own checks and two to the bench:
 | LVT cells swapped to SLVT up to 33% | `tests/faults/slvt_share.tcl` | `scripts/check_vt.tcl` |
 | accumulator without its slot bypass | `tests/faults/accumulator_no_bypass.patch` | bench |
 | rekey mask bit of sector 0 never cleared | `tests/faults/rekey_mask_stuck.patch` | bench |
+| release 1.0's database in place of the boundary ECO's | `cp` of `build/mie/eco/eco.odb` | `make check-pins-as-built` (58 pins beyond 20 um) |
 
 Tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys,
@@ -176,70 +211,71 @@ and Python 3 with pytest.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the two sign-off configurations and their shared part, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Status
 
+This section is of commit 374100b, with figures from runs rebuild-2 and
+boundary-3.
+
 Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 (ten runs, all passing, with coverage and mutants above their bars), the
 constraints by mode, and the flow to a routed GDS on the designed floorplan
-with scan, clock gates, bit slices and the SRAM supply grid. The hand-off
-views are built by `make views` and by `make signoff`, and release 1.0
-passed `signoff run --release` (`runs/release-1.rst`). The outline is set
-as constants in the flow settings. The flow's timing now equals
-sign-off's on the same database: the ECO stage and the report stage load one
-corner a session and read the SDC after the parasitics, and their figures
-matched sign-off's to the hundredth of a picosecond on eco-2 and eco-4
+with scan, clock gates, bit slices and the SRAM supply grid. Release 1.0
+passed `signoff run --release` (`runs/release-1.rst`). The flow's timing
+equals sign-off's on the same database: the ECO stage and the report stage
+load one corner a session and read the SDC after the parasitics
 (`runs/correlation-1.rst`). The clock tree stage balances the clock-gate
-subtrees of `clk_core` (`runs/clock-1.rst`), which took sign-off's clock skew
-from 108.9 to 89.7 ps at SS. `signoff/pending` is empty, and the block is
-signed off: the recorded sign-off run on the eco-4 database ended in
-SIGNOFF PASS (`runs/eco-4.rst`), with the project's own checks passing on the
-final database.
+subtrees of `clk_core` (`runs/clock-1.rst`).
 
-The eco-4 figures first came from `make signoff`'s steps at commit
-b225e4b, with the ECO stage's hold pass run by hand after a fault of the
-stage (`runs/eco-4.rst`). Since then, `make eco report` in a clean clone of
-commit 7fc4ded and an empty build folder rebuilt every stage in 181 minutes
-(`runs/rebuild-1.rst`): the netlist, the placed, routed and ECO databases
-came out equal to those of eco-4 and the GDS equal by geometric XOR, and the
-report stage gave the same +18.14 ps setup and +5.21 ps hold. The only
-difference is that 948 net names of the multiplier carry the checkout's
-path, which yosys takes from the file names that the flow gives it; that is
-open. Release 1.0 (`runs/release-1.rst`) ran `make signoff` and the release
-run in a clean clone of 698b1f3 on the build folder of eco-4, whose stages
-were all up to date.
+The boundary ECO (`flow/boundary.mk`, the boundary pass in
+`flow/scripts/eco.tcl` and `flow/scripts/boundary.tcl`) closes the hand-off
+views' miss: on its database every switching pin reaches its cells within
+20 um (`make check-pins`), the `clk_core` pin drives an entry buffer 1.5 um
+away, and the views check passes at its 5 ps tolerance at SS and FF, with
+2.14 ps the largest difference (`runs/boundary-3.rst`), where release 1.0's
+views missed at 977 of 1,081 ports. Its configuration,
+`signoff/mie_boundary.toml`, passed sign-off with its frozen table against
+release 1.0's database (logic, ports, pins, pin order and outline kept).
+The first try routed the new clock trunk in 49 pieces on M4 and M5 and
+moved the main tree 18 ps against the register tree (`runs/boundary-1.rst`);
+the pass now routes its clock nets on M6 and M7, and the moved input
+buffers take the SDC driver's size (`runs/boundary-2.rst`).
 
-Open and thin: hold at FF is +5.21 ps, the ECO stage's 5 ps margin. The
-clock-gate balancing equalizes each gate's mean, so the bit-slice columns
-still spread within their gates (the latest sink is 51.2 ps after the mean
-at SS), and it adds 16.7 ps of insertion delay and 22 minutes to the clock
-tree stage; setup after detailed routing did not improve over route-7, and
-the setup pass of the ECO stage repaired a 19.37 ps miss on counter-bank
-write data. The SRAM views are typical only, so every path through an SRAM,
-the power and the IR drop are estimates. Sign-off's own notes on the passing
-run: its DRC deck ran on 54 of the die's 266 windows; equivalence was
-compared with `scan_en` = 0 only, and 93 of 27,558 compare points of the RTL
-comparison rest on 20,000 random cycles.
+Net names no longer hold the checkout's folder: synthesis runs from the
+project's root with the sources named relative to it. Every stage was built
+again from an empty folder with that change (`runs/rebuild-2.rst`): the
+netlist and the placed, routed and ECO DEFs equal eco-4's once the old names
+are mapped, the GDS is equal by XOR, and the report stage's slacks are
+equal.
 
-The hand-off views were checked at a generated top against the flat block
-(`make check-views`, `runs/views-2.rst`). The timing models now hold the
-SDC's derates, which `write_timing_model` sets aside, and the FF model the
-earliest clock-to-output; the largest difference fell from 85.30 ps on the
-views of eco-2 (`runs/views-1.rst`) to 9.83 ps. The check still fails at
-its 5 ps tolerance, at 977 of 1,081 ports at SS and 229 at FF, and that miss
-is open. Every difference over 2 ps at FF, and all but 25 at SS, is one term
-of the `clk_core` pin, which the check measures: its pin drives 17.09 fF of
-wire to a root buffer 123.3 um inside, and a top that computes the pin's
-driver into that capacitance as a lump sees the block's `clk_core`
-registers 8.77 ps later at SS and 5.12 ps later at FF. The other 25 are the
-pins with the longest nets to their first or last cell (`cph_ctr_ready`,
-91.4 um, -5.79 ps). A root buffer and port buffers at the pins would shorten
-these nets; that is a change to the layout, not made. The integration notes
-give the terms to the top level.
+Open:
+
+- Release 1.1 has not been run: `make signoff` and `signoff run
+  signoff/mie_boundary.toml --release` in a clean clone of one commit with
+  an empty build folder. The boundary configuration's sign-off so far ran
+  in a clone without the locked files beside it, so its lock check had
+  nothing to compare.
+- Hold at FF is +5.64 ps, at the ECO stage's 5 ps margin, and setup at SS
+  +14.11 ps, on the `cph_ctr_ready` input whose buffer now drives 91 um from
+  the pin (the next path is at +20.58 ps).
+- The entry buffer moved `clk_core`'s sinks by 7.6 ps, so the two clocks'
+  means differ by 4.0 ps at SS and 6.9 ps at FF (0.8 ps at FF before), within
+  the clock tree stage's balance step; `clk_cfg` gained no buffer.
+- The SRAM views are typical only, so every path through an SRAM, the power
+  and the IR drop are estimates. Sign-off's own notes on the passing runs:
+  its DRC deck ran on 54 of the die's 266 windows; equivalence was compared
+  with `scan_en` = 0 only, and 93 of 27,558 compare points of the RTL
+  comparison rest on 20,000 random cycles.
+- The clock-gate balancing equalizes each gate's mean, so the bit-slice
+  columns still spread within their gates (the latest sink is 51.2 ps after
+  the mean at SS in boundary-3).
+- The views check covers func mode at SS (setup) and FF (hold) only: not
+  shift mode, TT, the netlist and SPEF at a top, the pins' geometry, or a
+  top with a clock tree of its own.
 
 The SDC sets no slew limit on clock paths, so no clock-slew script is
 needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
