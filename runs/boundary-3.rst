@@ -103,6 +103,19 @@ step, one ``BUFx4`` of about 23 ps at SS, and ``clk_cfg`` gained no balance
 buffer. The one
 hold buffer came from the hold pass (4.83 ps before it).
 
-Not done in this run: the release run (``signoff run --release``) and a
-build from an empty folder of the commit that holds this stage; the lock
-comparison, which needs the project's checkout.
+Release bars on this database
+-----------------------------
+
+``signoff run signoff/mie_boundary.toml --release -j 6`` in a clone of
+commit d35983e beside the project's locked files, with ``build/`` linked to
+this build folder, so that the lock was compared (1,545 s)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 177 s
+    PASS  faults       8 of 8 items passed, 338 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mie_boundary: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its ``report.json`` gives ``release: true``. This is not release 1.1: that
+needs ``make signoff`` and this run in a clean clone of one commit with an
+empty build folder, which has not been made.

@@ -110,7 +110,10 @@ whose every stage was built from empty, the boundary configuration passed
 sign-off (29 passed, lock not compared) and release 1.0's configuration
 passed on its own database with release 1.0's figures, and `make
 signoff`'s project checks passed with its two sign-off commands printed in
-place of running them.
+place of running them. `signoff run signoff/mie_boundary.toml --release`
+on that build folder, from a clone of d35983e beside the locked files,
+ended in SIGNOFF PASS with the release bars applied: 31 passed, lock 1 of 1,
+record 18 of 18, faults 8 of 8 (1,545 s).
 
 ## Building and testing
 
@@ -256,9 +259,9 @@ Open:
 
 - Release 1.1 has not been run: `make signoff` and `signoff run
   signoff/mie_boundary.toml --release` in a clean clone of one commit with
-  an empty build folder. The boundary configuration's sign-off so far ran
-  in a clone without the locked files beside it, so its lock check had
-  nothing to compare.
+  an empty build folder. The release bars passed on the boundary-3 build
+  from a clone of d35983e (`runs/boundary-3.rst`), but `make signoff` has
+  not yet run whole in one clone.
 - Hold at FF is +5.64 ps, at the ECO stage's 5 ps margin, and setup at SS
   +14.11 ps, on the `cph_ctr_ready` input whose buffer now drives 91 um from
   the pin (the next path is at +20.58 ps).
