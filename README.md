@@ -128,8 +128,8 @@ shift through every chain of the placed netlist, and `signoff run --early` on
 the placed database. Its parts run four at a time, the function checks beside
 the flow and the placed design's checks beside each other. It took 16 to 20
 minutes in a clean clone with an empty HOME (commits 5697cba, c516f74 and
-b225e4b, each beside other runs), against 17 to 31 minutes one part at a
-time.
+b225e4b, each beside other runs), and 12 min 50 s at d35983e, against 17 to
+31 minutes one part at a time.
 
 `make signoff` builds every stage to the ECO stage's database (release
 1.0's), its report stage, the boundary ECO and its report stage, the
