@@ -346,3 +346,11 @@ typical-only SRAM views and are estimates.
      -
      - 0 router violations
      - 8,706.5 (standard cells, sign-off)
+   * - ``release-2`` (release 1.1, commit 8038686)
+     - ``make signoff`` from an empty build folder and ``signoff run --release`` of the boundary configuration; equal to ``boundary-3``
+     - +14.11
+     - 0
+     - +5.64 (sign-off)
+     -
+     - 0 router violations
+     - 8,706.5 (standard cells, sign-off)

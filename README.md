@@ -9,13 +9,14 @@ per-slot partial tag through a one-cycle read-XOR-write loop, fills are
 verified against the tag read from memory, and evicts emit a fresh tag under a
 bumped counter from a 512-entry counter cache. The block is hardened flat in
 ASAP7 at 1.125 GHz (889 ps), with 49,686 standard cells from synthesis and
-55,025 after the boundary ECO (run boundary-3), two `fakeram_256x128`
+55,025 after the boundary ECO (release 1.1, run release-2), two `fakeram_256x128`
 counter banks and four `fakeregfile_128x64` accumulator banks.
 
 ![outline](doc/images/mie_outline.svg)
 
-The outline of the final database (run boundary-3,
-`scripts/outline_picture.py`, which drew the same picture from eco-4): the
+The outline of the final database (run boundary-3, whose database
+release-2 rebuilt byte for byte; `scripts/outline_picture.py`, which drew
+the same picture from eco-4): the
 six macros by instance, the northeast keep-out and the pins by interface and
 edge. The routed layout of boundary-3 is `doc/images/mie_routed.png` (signal
 wires on M2 red, M3 green and M4 blue, `scripts/routed_picture.py`), and
@@ -36,21 +37,22 @@ test.
 
 ## Targets and results
 
-Figures come from the boundary ECO's database of run boundary-3
-(`runs/boundary-3.rst`), built by the stages of commit 374100b, in a build
-folder whose every stage was
-built from empty (rebuild-2, `runs/rebuild-2.rst`, equal to eco-4, which
-release 1.0 signed off). The boundary ECO puts a `clk_core` entry buffer at
-its pin and moves the port cells of the 57 pins that reached further than
-20 um to their pins, on the ECO stage's database, then runs the ECO stage's
-setup pass at SS and hold pass at FF. `signoff run signoff/mie_boundary.toml
--j 8 --record` on it gave SIGNOFF PASS: 29 checks passed, and lock, antenna,
-rebuilt, levels and record (which the recording run writes) had nothing to
-judge; the lock had no locked files beside that build's clone. The faults
-check planted all 8 faults and each was caught. Release 1.0's
-configuration, `signoff/mie.toml`, passed on the ECO stage's database of the
-same build with every figure equal to eco-4's. Every figure that rests on
-the SRAMs' typical-only views is an estimate.
+Figures come from release 1.1's database, the boundary ECO's, built by
+`make signoff` from an empty build folder in a clean clone of commit 8038686
+(run release-2, `runs/release-2.rst`). Each figure in the table is from that
+run unless its row names another. The boundary ECO puts a `clk_core` entry
+buffer at its pin and moves the port cells of the 57 pins that reached
+further than 20 um to their pins, on the ECO stage's database (release
+1.0's), then runs the ECO stage's setup pass at SS and hold pass at FF.
+`signoff run signoff/mie_boundary.toml -j 8 --release` on it gave SIGNOFF
+PASS with the release bars: 31 checks passed, lock 1 of 1, record 18 of 18,
+and antenna, rebuilt and levels had nothing to judge. The faults check
+planted all 8 faults and each was caught. Release 1.0's configuration,
+`signoff/mie.toml`, passed in the same step on the ECO stage's database
+with release 1.0's figures. The release build's netlist, DEFs and views
+are byte for byte equal to those of run boundary-3, and its GDS equal by
+XOR. Every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -75,7 +77,7 @@ the SRAMs' typical-only views is an estimate.
 | port buffers | every port | every port meets a buffer | `signoff run` |
 | utilization | as sign-off counts it | 52.05% of the core on the boundary database | `signoff run` |
 | faults of the project's checks and the bench | each caught | 8 of 8 | `signoff run` |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` on boundary-3; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | `make views`, `make check-views` |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | `make views`, `make check-views` |
 | boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | `make check-pins` |
 | boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | `signoff run` (frozen) |
 
@@ -100,20 +102,24 @@ margin, and the estimates that rest on the SRAMs' typical-only views.
 
 ## Release 1.1
 
-Release 1.1 is to be the boundary ECO's database, signed off by
-`signoff/mie_boundary.toml`, from a clean clone of one commit and an empty
-build folder: `make signoff`, which builds release 1.0's database, the
-boundary ECO and the views and runs both configurations, then
-`signoff run signoff/mie_boundary.toml --release`. That run has not been
-made yet. What stands so far (`runs/boundary-3.rst`): on a build folder
-whose every stage was built from empty, the boundary configuration passed
-sign-off (29 passed, lock not compared) and release 1.0's configuration
-passed on its own database with release 1.0's figures, and `make
-signoff`'s project checks passed with its two sign-off commands printed in
-place of running them. `signoff run signoff/mie_boundary.toml --release`
-on that build folder, from a clone of d35983e beside the locked files,
-ended in SIGNOFF PASS with the release bars applied: 31 passed, lock 1 of 1,
-record 18 of 18, faults 8 of 8 (1,545 s).
+Release 1.1 is commit 8038686, recorded in `runs/release-2.rst`: the
+boundary ECO's database, signed off by `signoff/mie_boundary.toml`. In a
+clean clone of it, beside the locked files, with an empty HOME and `build/`
+linked to an empty folder:
+
+| step | verdict | time |
+|---|---|---|
+| `make signoff` | every stage built from empty; floorplan, slice, Vt and scan-shift checks passed on release 1.0's and on the boundary database, the pin net check and the views check (SS and FF, 0 failures at 5 ps) on the boundary database, and the four-state check; `signoff/mie.toml`: SIGNOFF PASS, 30 passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels), release 1.0's figures; `signoff/mie_boundary.toml`: SIGNOFF PASS, 31 passed, 3 with nothing to judge (antenna, rebuilt, levels) | 12,455 s |
+| `signoff run signoff/mie_boundary.toml --release` | SIGNOFF PASS, release bars applied, 31 passed, the same 3 with nothing to judge, lock 1 of 1, frozen 5 of 5, faults 8 of 8, record 18 of 18 | 1,378 s |
+
+`signoff/pending` was empty. Figures: setup +14.11 ps at SS, hold +5.64 ps
+at FF, 55,025 cells (8,706.5 um2), 74.197 mW, with the frozen table's 2
+cells added, 4 resized, 57 moved and 168 nets routed again against release
+1.0. The netlist, DEFs and views equal run boundary-3's byte for byte, and
+the GDS by XOR. Open at release: hold at FF at the ECO stage's margin, the
+setup margin that the `cph_ctr_ready` input gave up, the clocks' means
+6.9 ps apart at FF, and the estimates that rest on the SRAMs' typical-only
+views (Status).
 
 ## Building and testing
 
@@ -139,9 +145,9 @@ on the boundary database, and the four-state check; and then `signoff run
 signoff/mie.toml` (release 1.0's configuration, on the ECO stage's database)
 and `signoff run signoff/mie_boundary.toml` (on the boundary ECO's database,
 with its `[frozen]` table against release 1.0's). The two configurations
-share `signoff/mie_block.toml`. From an empty build folder the stages take
-about two hours to the ECO stage and half an hour more for the boundary ECO
-(rebuild-2, boundary-3), and each sign-off run about half an hour. Other
+share `signoff/mie_block.toml`. From an empty build folder `make signoff` took
+3 h 28 min (release-2): about two hours of stages to the ECO stage,
+25 minutes of boundary ECO, and each sign-off run about 20 to 25 minutes. Other
 targets: `make model` (Murphi models, outside CI, about 3 minutes), `make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make report` (the ECO stage's timing, one corner a
@@ -220,15 +226,18 @@ and Python 3 with pytest.
 
 ## Status
 
-This section is of commit 374100b, with figures from runs rebuild-2 and
-boundary-3.
+This section describes commit 8038686 (release 1.1), with figures from
+runs rebuild-2, boundary-3 and release-2; the commits after it change only
+the run records and this file.
 
 Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
 (ten runs, all passing, with coverage and mutants above their bars), the
 constraints by mode, and the flow to a routed GDS on the designed floorplan
 with scan, clock gates, bit slices and the SRAM supply grid. Release 1.0
-passed `signoff run --release` (`runs/release-1.rst`). The flow's timing
+passed `signoff run --release` (`runs/release-1.rst`), and release 1.1
+passed `make signoff` from an empty build folder and `signoff run
+signoff/mie_boundary.toml --release` (`runs/release-2.rst`). The flow's timing
 equals sign-off's on the same database: the ECO stage and the report stage
 load one corner a session and read the SDC after the parasitics
 (`runs/correlation-1.rst`). The clock tree stage balances the clock-gate
@@ -257,11 +266,6 @@ equal.
 
 Open:
 
-- Release 1.1 has not been run: `make signoff` and `signoff run
-  signoff/mie_boundary.toml --release` in a clean clone of one commit with
-  an empty build folder. The release bars passed on the boundary-3 build
-  from a clone of d35983e (`runs/boundary-3.rst`), but `make signoff` has
-  not yet run whole in one clone.
 - Hold at FF is +5.64 ps, at the ECO stage's 5 ps margin, and setup at SS
   +14.11 ps, on the `cph_ctr_ready` input whose buffer now drives 91 um from
   the pin (the next path is at +20.58 ps).
