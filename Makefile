@@ -4,6 +4,7 @@
 # make model      Murphi models of the counter cache protocol and pipelines (outside CI)
 # make signoff    every stage to GDS, the boundary ECO, both sign-off runs and the project's own checks
 # make views      hand-off views
+# make l4-TARGET  TARGET of the four-lane derivative (flow/l4/flow.mk), built into build/mie_l4/
 # SIGNOFF_FLAGS   extra flags of the full sign-off run, such as --record
 
 SHELL := /bin/bash
@@ -58,6 +59,10 @@ test-function:
 
 clean:
 	rm -rf $(BUILD)/mie $(BUILD)/signoff
+
+# the four-lane derivative
+l4-%:
+	$(MAKE) -f flow/l4/flow.mk $*
 
 # Every stage to GDS, the boundary ECO, the views, both sign-off runs and the
 # project's own checks: release 1.0's configuration on the ECO stage's

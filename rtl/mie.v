@@ -1,5 +1,11 @@
+// Lane count: 3 for the block (release 1.1), 4 for the four-lane derivative,
+// whose design file and synthesis define MIE_LANES.
+`ifndef MIE_LANES
+`define MIE_LANES 3
+`endif
+
 module mie #(
-    parameter LANES = 3
+    parameter LANES = `MIE_LANES
 ) (
     input  wire         clk_core,
     input  wire         clk_cfg,

@@ -1,4 +1,6 @@
-read_db build/mie/place/place.odb
+# the level's build folder: build/mie, or build/mie_l4 for the four-lane derivative
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/mie"}]
+read_db $build/place/place.odb
 set block [ord::get_db_block]
 
 # first accumulator bank, mirrored so its pins face east
@@ -16,4 +18,4 @@ $inst setOrient MY
 $inst setPlacementStatus $status
 puts "fault: [$inst getName] turned from $before to [$inst getOrient]"
 
-write_db build/mie/place/place.odb
+write_db $build/place/place.odb

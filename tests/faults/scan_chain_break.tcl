@@ -1,8 +1,10 @@
-read_db build/mie/place/place.odb
+# the level's build folder: build/mie, or build/mie_l4 for the four-lane derivative
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/mie"}]
+read_db $build/place/place.odb
 set block [ord::get_db_block]
 
 # flop 600 of chain 3
-set chains [open build/mie/place/scan_chains.txt]
+set chains [open $build/place/scan_chains.txt]
 set name {}
 while {[gets $chains line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
@@ -19,4 +21,4 @@ set net [$scan_input getNet]
 $scan_input disconnect
 puts "fault: SI of $name cut from [$net getName]"
 
-write_db build/mie/place/place.odb
+write_db $build/place/place.odb

@@ -1,9 +1,11 @@
-read_db build/mie/place/place.odb
+# the level's build folder: build/mie, or build/mie_l4 for the four-lane derivative
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/mie"}]
+read_db $build/place/place.odb
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # first register of the slice report
-set report [open build/mie/place/slices.rpt]
+set report [open $build/place/slices.rpt]
 set fields {}
 while {[gets $report line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
@@ -25,4 +27,4 @@ lassign [$inst getLocation] moved_x moved_y
 puts [format "fault: %s bit %s, %s moved from (%.3f, %.3f) to (%.3f, %.3f)" $group $bit $name $x $y \
     [expr {$moved_x / double($dbu)}] [expr {$moved_y / double($dbu)}]]
 
-write_db build/mie/place/place.odb
+write_db $build/place/place.odb

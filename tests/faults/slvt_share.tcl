@@ -1,4 +1,6 @@
-read_db build/mie/place/place.odb
+# the level's build folder: build/mie, or build/mie_l4 for the four-lane derivative
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/mie"}]
+read_db $build/place/place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -31,4 +33,4 @@ foreach inst $lvt {
 }
 puts [format "fault: SLVT is %.2f%% of %d cells" [expr {100.0 * $slvt / $counted}] $counted]
 
-write_db build/mie/place/place.odb
+write_db $build/place/place.odb

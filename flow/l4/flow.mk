@@ -1,0 +1,89 @@
+# Four-lane derivative (level mie_l4): the stages of the block, run with
+# MIE_LANES = 4 into build/mie_l4/.
+#
+# The block's stage rules (flow/flow.mk, flow/route.mk) and stage scripts
+# (flow/scripts/) are those of release 1.1 and stay as released. This file
+# runs those rules with the derivative's settings, given by override ahead of
+# the rules so that the block's own assignments give way: the build folder,
+# the outline, the lane count define for synthesis, and a script folder,
+# flow/l4/scripts/, in which the scripts that the stages source are links to
+# the block's, except the derivative's own:
+#   pins.tcl           pin sides as the block's, with each data word's pins in
+#                      the band of its lane
+#   scan_stitch.tcl    after global placement: the block's scan stitch, then
+#                      each switching port's cell at its pin
+#   scan_restitch.tcl  in the clock tree stage, after the macro clock buffers:
+#                      the clk_core entry buffer, then the block's restitch
+# Each stage's input list names the derivative's files, so a change to them
+# reruns the stage. Run it as make -f flow/l4/flow.mk TARGET, or through the
+# l4-TARGET targets of the project's Makefile.
+
+SHELL := /bin/bash
+BUILD ?= build
+JOBS ?= 8
+SIGNOFF ?= signoff
+L4_FILES := flow/l4/config.mk
+L4_SCRIPTS := flow/l4/scripts
+
+override FLOW_DIR := $(abspath $(BUILD)/mie_l4)
+override FLOW_SCRIPTS := $(abspath $(L4_SCRIPTS))
+
+include flow/l4/config.mk
+
+# stage inputs: the block's, with the derivative's files
+override SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(L4_FILES) constraints/mie_func.sdc
+override FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/mie.v flow/config.mk $(L4_FILES) \
+	$(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(L4_SCRIPTS)/pins.tcl
+override PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
+	$(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl boundary.tcl) \
+	$(addprefix $(L4_SCRIPTS)/,pins.tcl scan_stitch.tcl)
+override CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
+	$(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl boundary.tcl) $(L4_SCRIPTS)/scan_restitch.tcl
+
+include flow/flow.mk
+include flow/route.mk
+
+# the project's checks, on the derivative's build
+XCHECK_DESIGN := $(L4_DESIGN)
+XCHECK_BUILD := $(BUILD)/xcheck_l4
+SCAN_BUILD := $(BUILD)/scan_l4
+SCAN_ODB := $(FLOW_DIR)/place/place.odb
+SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
+CLOCK_ODB := $(FLOW_DIR)/eco/eco.odb
+CLOCK_SPEF := $(FLOW_DIR)/eco/eco.spef
+CLOCK_SLICES := $(FLOW_DIR)/place/slices.rpt
+CLOCK_BUILD := $(FLOW_DIR)/clock
+include scripts/xcheck.mk
+include scripts/scan_shift.mk
+include scripts/clock_report.mk
+
+CONFIG := signoff/mie_l4.toml
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 4
+PIN_NET_BOUND := 20
+
+.PHONY: function early place-checks database-checks check-pins signoff
+
+# function at four lanes: lock, design, bench, coverage and mutants
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/l4_function
+
+# constraints and taps of the placed design in every mode and corner
+early: $(FLOW_DIR)/place/place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place/place.odb -j $(JOBS) --out $(BUILD)/signoff/l4_early
+
+# floorplan, lane bands, slices, Vt, scan shift and pin nets of a database
+# (DATABASE, a stage/name pair); the clock ports count from the clock tree
+# stage on
+DATABASE ?= place/place
+CHAINS = $(if $(filter place/%,$(DATABASE)),$(FLOW_DIR)/place/scan_chains.txt,$(FLOW_DIR)/cts/scan_chains.txt)
+database-checks:
+	CHECK_PLACED=$(FLOW_DIR)/$(DATABASE).odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+	MIE_ODB=$(FLOW_DIR)/$(DATABASE).odb $(OPENROAD_CHECK) scripts/check_lanes.tcl
+	MIE_ODB=$(FLOW_DIR)/$(DATABASE).odb MIE_BUILD=$(FLOW_DIR) $(OPENROAD_CHECK) scripts/check_slices.tcl
+	MIE_ODB=$(FLOW_DIR)/$(DATABASE).odb $(OPENROAD_CHECK) scripts/check_vt.tcl
+	$(MAKE) -f flow/l4/flow.mk scan-shift SCAN_ODB=$(FLOW_DIR)/$(DATABASE).odb SCAN_CHAINS=$(CHAINS)
+	MIE_ODB=$(FLOW_DIR)/$(DATABASE).odb MIE_BOUND=$(PIN_NET_BOUND) MIE_PIN_CLOCKS=$(if $(filter place/%,$(DATABASE)),0,1) \
+		$(OPENROAD_CHECK) scripts/check_pins.tcl
+
+place-checks: $(FLOW_DIR)/place/place.odb
+	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=place/place

@@ -1,0 +1,1 @@
+../../scripts/slices_view.tcl

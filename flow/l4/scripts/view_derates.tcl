@@ -1,0 +1,1 @@
+../../scripts/view_derates.tcl

@@ -1,0 +1,67 @@
+include = ["signoff/mie_l4.limits.toml", "signoff/mie_shared.toml"]
+design = "design_l4.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# The four-lane derivative: the block's RTL with MIE_LANES = 4 (design_l4.json),
+# built into build/mie_l4/ by flow/l4/flow.mk.
+[vars]
+layout = "eco/eco"
+
+[files]
+synth = "build/mie_l4/synth/mie.v"
+odb = "build/mie_l4/$layout.odb"
+gds = "build/mie_l4/$layout.gds"
+
+# outline fixed with the frozen RTL, from the lane count trial's synthesis
+[[goal]]
+figure = "die_width_um"
+min = 193.103
+max = 193.105
+
+[[goal]]
+figure = "die_height_um"
+min = 138.239
+max = 138.241
+
+# faults of the project's own checks, planted in the derivative's placed
+# database or in the RTL of a copy
+[[fault]]
+name = "scan_chain_break"
+build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 tests/faults/scan_chain_break.tcl"
+needs = ["build/mie_l4/place/place.odb"]
+command = "make l4-scan-shift"
+says = "SCAN FAIL 1 of 8 chains broken"
+
+[[fault]]
+name = "slice_moved"
+build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 tests/faults/slice_moved.tcl"
+needs = ["build/mie_l4/place/place.odb"]
+command = "env MIE_ODB=build/mie_l4/place/place.odb MIE_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 scripts/check_slices.tcl"
+says = "is 3.000 um from its site"
+
+[[fault]]
+name = "accumulator_turned"
+build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 tests/faults/accumulator_turned.tcl"
+needs = ["build/mie_l4/place/place.odb", "build/mie_l4/floorplan/floorplan.odb"]
+command = "make l4-check-floorplan-as-built"
+says = "FAIL accumulators"
+
+[[fault]]
+name = "slvt_share"
+build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 tests/faults/slvt_share.tcl"
+needs = ["build/mie_l4/place/place.odb"]
+command = "env MIE_ODB=build/mie_l4/place/place.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_vt.tcl"
+says = "check_vt: FAIL, SLVT is"
+
+[[fault]]
+name = "request_valid_no_reset"
+patch = "tests/faults/request_valid_no_reset.patch"
+command = "make l4-xcheck"
+says = "XCHECK FAIL l2_req_ready unknown"
+
+[[fault]]
+name = "key_power_moved"
+build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -threads 4 tests/faults/l4_key_power_moved.tcl"
+needs = ["build/mie_l4/place/place.odb"]
+command = "env MIE_ODB=build/mie_l4/place/place.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_lanes.tcl"
+says = "check_lanes: FAIL lane 0"
