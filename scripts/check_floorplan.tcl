@@ -58,6 +58,7 @@ read_db $placed_file
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
 set floorplan_block [[$floorplan_db getChip] getBlock]
+puts "check_floorplan: $placed_file against $floorplan_file and the frozen die [setting DIE_AREA]"
 set used 0.0
 foreach inst [$floorplan_block getInsts] {
     set master [$inst getMaster]

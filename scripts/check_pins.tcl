@@ -11,12 +11,17 @@ proc setting {name default} {
 }
 set odb [setting MIE_ODB build/mie/boundary/boundary.odb]
 set bound [setting MIE_BOUND 20]
+set with_clocks [setting MIE_PIN_CLOCKS 1]
 if {![file readable $odb]} {
     puts "check_pins: FAIL, cannot read $odb"
     exit 1
 }
 if {![string is double -strict $bound] || $bound <= 0} {
     puts "check_pins: FAIL, the bound $bound is not a length"
+    exit 1
+}
+if {$with_clocks ni {0 1}} {
+    puts "check_pins: FAIL, MIE_PIN_CLOCKS is $with_clocks, not 0 or 1"
     exit 1
 }
 read_db $odb
@@ -27,6 +32,27 @@ if {![llength $ports]} {
     puts "check_pins: FAIL, no switching port in $odb"
     exit 1
 }
+
+# Before the clock tree stage the clock ports still drive every register
+# directly, so a placed database is checked with MIE_PIN_CLOCKS at 0.
+set clocks {}
+if {!$with_clocks} {
+    set kept {}
+    foreach port $ports {
+        if {[$port getName] in {clk_core clk_cfg}} {
+            lappend clocks $port
+        } else {
+            lappend kept $port
+        }
+    }
+    set ports $kept
+}
+set die [$block getDieArea]
+set text [format "check_pins: %s, die %.3f x %.3f um" $odb [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+if {!$with_clocks} {
+    append text ", [llength $clocks] clock ports left out ([join [lmap port $clocks {$port getName}] {, }])"
+}
+puts $text
 set failures 0
 set worst 0.0
 set worst_port ""
@@ -36,7 +62,7 @@ foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
         incr supplies
-    } elseif {$port ni $ports} {
+    } elseif {$port ni $ports && $port ni $clocks} {
         incr idle
     }
 }

@@ -8,7 +8,9 @@ set report_file $build/place/slices.rpt
 if {[info exists ::env(MIE_SLICES_RPT)]} {
     set report_file $::env(MIE_SLICES_RPT)
 }
+set database "the database given with -db"
 if {[info exists ::env(MIE_ODB)]} {
+    set database $::env(MIE_ODB)
     read_db $::env(MIE_ODB)
 }
 set block [ord::get_db_block]
@@ -84,6 +86,20 @@ foreach site $sites {
 
 puts [format "check_slices: %d registers checked against %s, limit %.1f um, %d failures" \
     [llength $sites] $report_file $tolerance $failures]
+
+# lane output groups
+set lane_groups {}
+set carry ""
+foreach site $sites {
+    set group [lindex $site 0]
+    if {[regexp {^lane[0-9]+_product_q$} $group] && $group ni $lane_groups} {
+        lappend lane_groups $group
+    } elseif {$group eq "lane_carry_q"} {
+        set carry " and lane_carry_q"
+    }
+}
+puts "check_slices: [llength $lane_groups] lane output groups$carry on $database"
+
 if {$worst > 0} {
     puts [format "check_slices: largest distance %.3f um (%s)" $worst $worst_name]
 }

@@ -12,6 +12,12 @@ proc fail {text} {
     exit 1
 }
 
+proc outline {db} {
+    set die [[[$db getChip] getBlock] getDieArea]
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    return [format "%.3f x %.3f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+}
+
 # inputs
 set side [setting MIE_CHECK flat]
 set corner [setting MIE_CORNER SS]
@@ -106,6 +112,7 @@ proc load_block {args} {
 # them, so the port budgets count from the same reference register.
 if {$side eq "flat"} {
     load_block $sdc
+    puts "check_views: $odb, die [outline [ord::get_db]]"
 
     set out [open $flat_file.new w]
     foreach {key pin} [array get ::clock_arrival::chosen] {
@@ -156,6 +163,7 @@ if {[dict size $flat] == 0 || [dict size $references] == 0} {
 if {$side eq "model"} {
     set view [string tolower $corner]
     load_block $views_dir/mie_func_model_$view.sdc $views_dir/mie_${view}_input_slews.sdc
+    puts "check_views: $odb, die [outline [ord::get_db]]"
     report_worst_slack -max
     set out [open $model_file.new w]
     dict for {clock facts} $references {
@@ -191,6 +199,16 @@ foreach clock [dict keys $references] {
         fail "no reference arrival of $clock in $model_file"
     }
 }
+
+# The session times the abstract, so the block's own database is read
+# beside it for its outline.
+if {![file readable $odb]} {
+    fail "cannot read $odb"
+}
+set block_db [odb::dbDatabase_create]
+odb::read_db $block_db $odb
+puts "check_views: $odb, die [outline $block_db]"
+odb::dbDatabase_destroy $block_db
 
 # block views
 set model $views_dir/mie_[string tolower $corner].lib

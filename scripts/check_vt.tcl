@@ -1,6 +1,8 @@
 set_thread_count 4
 
+set database "the database given with -db"
 if {[info exists ::env(MIE_ODB)]} {
+    set database $::env(MIE_ODB)
     read_db $::env(MIE_ODB)
 }
 set block [ord::get_db_block]
@@ -8,6 +10,8 @@ if {$block eq "NULL"} {
     puts "check_vt: FAIL, no database loaded (set MIE_ODB or start openroad with -db)"
     exit 1
 }
+set die [$block getDieArea]
+puts [format "check_vt: %s, die %.3f x %.3f um" $database [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 set limit 32.0
 
 # Fill, decap and tap cells carry no logic and macros have no Vt, so none of

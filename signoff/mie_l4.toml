@@ -65,3 +65,11 @@ build = "env FAULT_BUILD=build/mie_l4 openroad -no_init -no_splash -exit -thread
 needs = ["build/mie_l4/place/place.odb"]
 command = "env MIE_ODB=build/mie_l4/place/place.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_lanes.tcl"
 says = "check_lanes: FAIL lane 0"
+
+# a tie-off left out of the four-lane branch, which the three-lane RTL never
+# builds, so only the four-state check at four lanes sees it
+[[fault]]
+name = "four_lane_gear_busy_undriven"
+patch = "tests/faults/four_lane_gear_busy_undriven.patch"
+command = "make l4-xcheck"
+says = "XCHECK FAIL STATUS read as 0000000000000000000000000000000x"

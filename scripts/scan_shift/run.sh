@@ -24,18 +24,23 @@ for file in sim/fakeram_256x128.v sim/fakeregfile_128x64.v; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build" || fail "cannot create $build"
-rm -f "$build"/netlist_rvt.v "$build"/scan_chains.vh "$build"/scan_shift.vvp "$build"/*.log
+rm -f "$build"/netlist_rvt.v "$build"/scan_chains.vh "$build"/scan_shift.vvp "$build"/*.log "$build"/outline.txt
 
 # netlist of the database, without taps and fill
 if [ -z "$netlist" ]; then
     [ -f "$odb" ] || fail "missing database $odb"
     netlist=$build/netlist.v
     rm -f "$netlist"
-    SCAN_ODB=$odb SCAN_NETLIST=$netlist openroad -no_init -no_splash -exit -threads 4 \
+    SCAN_ODB=$odb SCAN_NETLIST=$netlist SCAN_OUTLINE=$build/outline.txt openroad -no_init -no_splash -exit -threads 4 \
         scripts/scan_shift/write_netlist.tcl >"$build/write_netlist.log" 2>&1
     status=$?
     cat "$build/write_netlist.log"
     [ $status -eq 0 ] && [ -s "$netlist" ] || fail "no netlist written from $odb"
+    outline=$(cat "$build/outline.txt" 2>/dev/null)
+    [ -n "$outline" ] || fail "no die outline read from $odb"
+    checked="$odb, die $outline"
+else
+    checked="netlist $netlist, no database read"
 fi
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 echo "scan_shift: netlist $netlist, chain list $chains"
@@ -60,6 +65,9 @@ grep '^SCAN' "$build/scan_shift.log"
 echo "scan_shift: simulated in $(( $(date +%s) - start )) s, log in $build/scan_shift.log"
 [ $status -eq 124 ] && fail "simulation stopped after $time_limit s"
 [ $status -eq 0 ] || fail "vvp exit $status"
+chain_count=$(sed -n 's/^localparam CHAIN_COUNT = \([0-9]*\);$/\1/p' "$build/scan_chains.vh")
+[ -n "$chain_count" ] || fail "no chain count in $build/scan_chains.vh"
+echo "scan_shift: $checked, $chain_count chains checked"
 
 last=$(grep '^SCAN \(PASS\|FAIL\)' "$build/scan_shift.log" | tail -n 1)
 case "$last" in

@@ -1,7 +1,15 @@
 read_db $::env(SCAN_ODB)
+set block [ord::get_db_block]
+
+# die outline for the summary
+if {[info exists ::env(SCAN_OUTLINE)]} {
+    set die [$block getDieArea]
+    set out [open $::env(SCAN_OUTLINE) w]
+    puts $out [format "%.3f x %.3f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+    close $out
+}
 
 # cells without function
-set block [ord::get_db_block]
 set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/../.."
 
 build=${XCHECK_BUILD:-build/xcheck}
 rtl=${XCHECK_RTL:-rtl}
+design=${XCHECK_DESIGN:-design.json}
 time_limit=${XCHECK_TIMEOUT:-300}
 
 fail() {
@@ -16,21 +17,31 @@ command -v vvp >/dev/null || fail "vvp not found"
 mkdir -p "$build" || fail "cannot create $build"
 rm -f "$build/xcheck.vvp" "$build/compile.log" "$build/xcheck.log"
 
-# design files, with rtl/ replaced by XCHECK_RTL
-design_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list of design.json"
+# design files, with rtl/ replaced by XCHECK_RTL, and the design's defines
+facts=$(python3 scripts/xcheck/read_design.py "$design" "$rtl") || fail "$facts"
 sources=()
-for file in $design_files; do
-    file="$rtl/${file#rtl/}"
-    [ -f "$file" ] || fail "missing $file"
-    sources+=("$file")
-done
+defines=()
+lanes=
+while read -r kind value; do
+    case "$kind" in
+        file)
+            file="$rtl/${value#rtl/}"
+            [ -f "$file" ] || fail "missing $file"
+            sources+=("$file")
+            ;;
+        define) defines+=("-D$value") ;;
+        lanes) lanes=$value ;;
+        *) fail "unparsed line from read_design.py: $kind $value" ;;
+    esac
+done <<<"$facts"
+[[ "$lanes" =~ ^[0-9]+$ ]] || fail "$design defines no MIE_LANES and its top gives no default"
 for file in sim/fakeram_256x128.v sim/fakeregfile_128x64.v; do
     [ -f "$file" ] || fail "missing $file"
 done
 
+echo "xcheck: $design, $lanes lanes"
 echo "xcheck: compiling ${#sources[@]} design files from $rtl/"
-iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb \
+iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb "${defines[@]}" \
     scripts/xcheck/xcheck_tb.v scripts/xcheck/ICGx1_ASAP7_75t_L.v \
     sim/fakeram_256x128.v sim/fakeregfile_128x64.v "${sources[@]}" \
     >"$build/compile.log" 2>&1
