@@ -1,6 +1,7 @@
 # MADELEINE-MIE block build
 # make test       what CI runs: sign-off of lock, design, bench and mutants, the model's tests,
-#                 the flow through global placement with its early sign-off and floorplan check
+#                 the flow through global placement with its early sign-off and floorplan check,
+#                 and the same of the four-lane derivative
 # make model      Murphi models of the counter cache protocol and pipelines (outside CI)
 # make signoff    every stage to GDS, the boundary ECO, both sign-off runs and the project's own checks
 # make views      hand-off views
@@ -14,7 +15,8 @@ JOBS ?= 8
 BUILD := build
 CONFIG := signoff/mie.toml
 
-.PHONY: all test test-parts test-xcheck test-scan test-function test-model test-flow test-place-checks test-early signoff clean
+.PHONY: all test test-parts test-xcheck test-scan test-function test-model test-flow test-place-checks test-early \
+	test-l4-flow test-l4-function signoff clean
 
 all: test
 
@@ -28,11 +30,21 @@ all: test
 -include scripts/check_views.mk
 
 # The function checks run beside the flow, and the checks of the placed
-# design beside each other.
+# design beside each other. The derivative's placement is the longest part,
+# so it starts first.
 test:
 	$(MAKE) -j 4 --output-sync=target test-parts
 
-test-parts: test-model test-function test-xcheck test-flow test-place-checks test-scan test-early
+test-parts: test-l4-flow test-flow test-function test-l4-function test-model test-xcheck test-place-checks test-scan test-early
+
+# the four-lane derivative: function and four-state check at four lanes, and
+# its flow through placement with the checks of the placed design and its
+# early sign-off
+test-l4-function:
+	$(MAKE) -f flow/l4/flow.mk function xcheck
+
+test-l4-flow:
+	$(MAKE) -f flow/l4/flow.mk place-checks early
 
 # four-state reset check of the RTL, and a scan shift through every chain of the placed netlist
 test-xcheck: xcheck
