@@ -226,5 +226,86 @@ the L2 slice must do.
        through four slots while evicts of other regions are retried, which
        must end)
 
+Four-lane derivative
+--------------------
+
+The plan for the four-lane derivative (level ``mie_l4``) was read in the same
+way against the requirements, the released block and the locked limits: for
+failures in ordinary operation, at limits and mode changes, and against the
+budgets. The lane feed at four lanes, the one-deep bypass at one sector each
+cycle, the partial-write and verify latencies, the bench's lane count through
+``CONFIG``, the rate and lane goals, the outline's rows and sites, the slicing
+script at four lanes, the static IR estimate, queue sizing and scan at four
+lanes were found sound.
+
+.. list-table:: Findings on the four-lane derivative plan
+   :header-rows: 1
+   :widths: 5 28 9 32 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - An entry buffer on the ``clk_core`` pin ahead of the clock tree
+       hides the six macro clock pins behind its output net. The tree stage
+       finds no macro pin on the port's net, builds no macro clock buffer,
+       and leaves the SRAMs on a tree of their own, far ahead of their loop
+       registers, on the counter-bank write data that was the block's
+       tightest path.
+     - serious
+     - The entry buffer goes in inside the clock tree stage, after the macro
+       clock pins have their own buffers, and the stage stops unless all six
+       do. Port cells stand at their pins from placement on.
+     - The clock tree log and clock report of the derivative (run
+       ``l4-place-1``), the counter-bank write-data slack of its first full
+       pass and the pin net check on its final database (run ``l4-route-1``)
+   * - D2
+     - The shared sign-off settings held the block's outline goals and the
+       faults that damage ``build/mie/``. Included by the derivative, they
+       fail its goals and plant faults in the block's database. Left out,
+       structure and macros fail for want of the allowed ports and the SRAM
+       models.
+     - serious
+     - The settings both levels share stand in ``signoff/mie_shared.toml``.
+       Outline goals and the faults that name a build folder are each
+       level's own (``signoff/mie_block.toml``, ``signoff/mie_l4.toml``).
+     - ``signoff run signoff/mie_l4.toml`` with its goals and faults on
+       ``build/mie_l4/`` (run ``l4-route-1``), and the block's boundary
+       configuration after the split against release 1.1's items (run
+       ``l4-release-inputs``)
+   * - D3
+     - Comparing only the block's netlist and placed database misses a
+       change to a later shared stage, such as a second entry buffer in
+       series with the boundary ECO's.
+     - serious
+     - Every step that only the derivative takes is a new file or a setting
+       whose default is the block's. Its stages run the block's stage rules
+       and scripts with its own build folder, outline and script folder.
+     - The diff against release 1.1 and the comparison of its synthesis
+       netlist (run ``l4-release-inputs``)
+   * - D4
+     - The four-state check read ``design.json`` with no define, so on the
+       derivative it simulated three lanes and passed whatever the four-lane
+       RTL did, and its planted fault was only ever caught at three lanes.
+     - serious
+     - Each of the project's checks takes the derivative's design file or
+       outline and prints the lane count or outline it checked. A fault in
+       the four-lane branch is caught by the four-state check at four lanes.
+     - ``make l4-xcheck`` (``xcheck: design_l4.json, 4 lanes``) in CI, and
+       the fault ``four_lane_gear_busy_undriven`` of
+       ``signoff/mie_l4.toml``, which the three-lane check does not catch
+   * - D5
+     - The testbench is locked and an extra bench does not count at a
+       release, so a coverage gap or surviving mutant at four lanes could
+       not be answered before the release.
+     - serious
+     - The released testbench was run on the four-lane RTL before it was
+       locked. A survivor found later gets a better test in a new bench file.
+     - ``signoff run signoff/mie_l4.toml --only lock,design,bench,coverage,mutants``
+       in CI (``make l4-function``)
+
+
 Later changes to the architecture get the same review, and their findings are
 added here.

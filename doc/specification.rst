@@ -1082,6 +1082,130 @@ The first two are cases M1 and M2 of the MADELEINE-MIE Design Review, and the
 third is run together with M1.
 
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative (level ``mie_l4``) is the block's RTL built with
+four lanes, which take one sector each cycle. Its design file
+(``design_l4.json``) defines ``MIE_LANES`` as 4, and synthesis gets the same
+define. The RTL's default stays 3, so the block itself is unchanged. Lane i
+multiplies word i by H^(4-i) and there is no gearbox, so a partial write
+lands one cycle earlier. The ports, SDC of both modes, SRAMs, pipeline
+latencies, keep-out size, layers, supply grid and targets are the block's.
+``CONFIG`` reads 4 lanes, and the sustained rate on the workload is 1,000
+sectors per 1,000 cycles against a goal of at least 990.
+
+Outline
+~~~~~~~
+
+The outline was fixed from the lane count trial's synthesis before the RTL
+was frozen, by the block's rule. The frozen RTL synthesizes to 56,766 cells,
+and the rule applied to it gives a core two rows taller.
+
+======================================================= =====================
+item                                                    area (um2)
+======================================================= =====================
+standard cells, 56,766 synthesized                      8,122.9
+taps, 4,190 in the fixed outline                        122.2
+two ``fakeram_256x128`` and four ``fakeregfile_128x64`` 3,932.5
+total                                                   12,177.6
+core at 46%, 12,177.6 / 0.46                            26,473
+core height at aspect 1.4, sqrt(26,473 / 1.4)           137.51 um, 509.3 rows
+======================================================= =====================
+
+================================= ========================== ==========================
+item                              fixed outline (the plan)   frozen synthesis, same rule
+================================= ========================== ==========================
+rows                              508                        510 (509.3 to the nearest even number)
+sites                             3,556                      3,570
+core                              192.024 x 137.160 um       192.780 x 137.700 um
+die                               193.104 x 138.240 um       193.860 x 138.780 um
+die area                          26,694.70 um2              26,903.89 um2
+starting utilization              46.24%                     45.88%
+================================= ========================== ==========================
+
+The block's own outline rounded 489.4 rows to 490 by the same rule. The flow
+builds the fixed outline, whose starting utilization is within the floorplan
+check's 1% of 46%, and the die area goal is listed as open with both
+derivations. The margin is the block's 0.540 um on each side.
+
+Data flows west to east as in the block. The width is budgeted as follows, from
+the floorplan of the derivative's flow.
+
+============== ==================================================================
+x (um)         contents
+============== ==================================================================
+0 to 96        L2 request register on the west edge, then four multiplier bands
+               of 34.56 um, lane i in the i-th from the south, level with word i
+               of ``l2_req_data``, whose pins lie in the same band of the west
+               edge. The key power flops of each lane lie in its band.
+96 to 133      accumulator macros in two columns of two at x = 106.3 and
+               124.7 um, pins west, each column with a 10 um channel west of it
+               for its loop registers and slice columns
+136 to 183.5   counter cache, ``u_ctr_ram0`` mirrored at x = 136.0 um and
+               ``u_ctr_ram1`` at 166.8 um, across a 14 um channel
+183.5 to 193.1 register file and the east-edge pins
+============== ==================================================================
+
+The keep-out is 18 x 18 um at the northeast corner (x = 175.1 to 193.1,
+y = 120.2 to 138.2 um), and the counter macros end 8.2 um below it. The pin
+edges are the block's, with the cipher pins west of the keep-out and the east
+pins below it.
+
+The slicing script places 768 registers, as in the block. The four lane output
+registers take the place of the three lanes' and the gearbox's carry register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 12 40
+
+   * - register
+     - unit
+     - bits
+     - site
+   * - lane output registers (``lanes[i].u_mul.product_q``)
+     - ``mie_gf_array``
+     - 4 x 64
+     - four columns west of the western accumulator column, bit k at the
+       mean height of the four banks' ``wdata_in[k]``
+   * - lane sum register, one copy per bank
+     - ``mie_acc_bank``
+     - 4 x 64
+     - channel west of its macro, bit k level with ``wdata_in[k]``
+   * - bypass value register
+     - ``mie_acc_bank``
+     - 4 x 64
+     - channel west of its macro, bit k level with ``rdata_out[k]``
+
+Boundary and clock
+~~~~~~~~~~~~~~~~~~
+
+The boundary is built in from placement on, by the boundary ECO's rule. After
+global placement each switching port's buffer is moved to its pin, an input
+buffer smaller than ``BUFx4`` taking that size, and a port whose net meets
+another cell gets a buffer at the pin. Repair and legalization follow, and
+every pin then reaches its cells within the 20 um bound. The clock ports are
+left to the clock tree stage.
+
+The clock tree stage takes the six macro clock pins off the clock port's net,
+builds the trees, and hangs each macro on a clock buffer of its own. Only
+then does the ``clk_core`` entry buffer (``BUFx12``) go in at the pin. Put in
+before the tree, it would hide the macro pins behind its output net and leave
+the SRAMs on a tree of their own, clocked far ahead of their loop registers.
+The stage stops unless all six macros have their own buffer. The gate-subtree
+balance and the two clocks' offset are then set as in the block, with the
+entry buffer in place.
+
+Power
+~~~~~
+
+Four lanes at full rate switch about a third more logic than three lanes at
+750 sectors per 1,000 cycles, while the macros keep their full-rate powers.
+The grid is the block's. It was checked before routing with the IR trial on
+the placed database, each instance at four thirds of its power in the block's
+sign-off (98.9 mW in all), against the limit of 2% on each rail.
+
+
 Background references
 ---------------------
 
