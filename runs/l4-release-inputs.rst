@@ -52,8 +52,10 @@ lock:pending         (none)                                     0 pending rows a
 The locked files now include the derivative's limits and the testbench with
 its pending list. Every other item has the same name, verdict and text,
 paths of the run folder aside, and the same eight faults were planted and
-caught. ``signoff/mie.toml`` (release 1.0's database) includes the same file
-and was not run again.
+caught. ``signoff/mie.toml`` on release 1.0's database, run the same way,
+gave SIGNOFF PASS with 30 checks passed and release 1.0's figures, and its
+278 items against release-2's 277 differ in the same two lock items alone,
+with the same seven faults caught.
 
 Shared check scripts
 --------------------

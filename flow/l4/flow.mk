@@ -53,9 +53,23 @@ CLOCK_ODB := $(FLOW_DIR)/eco/eco.odb
 CLOCK_SPEF := $(FLOW_DIR)/eco/eco.spef
 CLOCK_SLICES := $(FLOW_DIR)/place/slices.rpt
 CLOCK_BUILD := $(FLOW_DIR)/clock
+VIEWS_CHECK_ODB := $(FLOW_DIR)/eco/eco.odb
+VIEWS_CHECK_SPEF := $(FLOW_DIR)/eco/eco.spef
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 include scripts/clock_report.mk
+include scripts/check_views.mk
+
+# The views stage (flow/route.mk, flow/scripts/views.tcl) reads the block's
+# final database from boundary/. The derivative has its boundary built in and
+# no boundary ECO, so links there name the ECO stage's database.
+$(FLOW_DIR)/boundary/boundary.gds: $(FLOW_DIR)/eco/eco.gds
+	@mkdir -p $(@D)
+	ln -sf ../eco/eco.odb $(@D)/boundary.odb
+	ln -sf ../eco/eco.spef $(@D)/boundary.spef
+	ln -sf ../eco/eco.gds $(@D)/boundary.gds
+
+$(FLOW_DIR)/boundary/boundary.odb: $(FLOW_DIR)/boundary/boundary.gds
 
 CONFIG := signoff/mie_l4.toml
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 4
@@ -87,3 +101,12 @@ database-checks:
 
 place-checks: $(FLOW_DIR)/place/place.odb
 	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=place/place
+
+# Every stage to the ECO stage's database, which is the derivative's final
+# one, its views, then the project's checks on them and the sign-off run.
+SIGNOFF_FLAGS ?=
+signoff: eco report views clock-report
+	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=eco/eco
+	$(MAKE) -f flow/l4/flow.mk check-views
+	$(MAKE) -f flow/l4/flow.mk xcheck
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
