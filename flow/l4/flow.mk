@@ -29,6 +29,7 @@ override FLOW_DIR := $(abspath $(BUILD)/mie_l4)
 override FLOW_SCRIPTS := $(abspath $(L4_SCRIPTS))
 
 include flow/l4/config.mk
+include flow/l4/routing.mk
 
 # stage inputs: the block's, with the derivative's files
 override SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(L4_FILES) constraints/mie_func.sdc
@@ -39,6 +40,10 @@ override PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk $(L4_
 	$(addprefix $(L4_SCRIPTS)/,pins.tcl scan_stitch.tcl)
 override CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl boundary.tcl) $(L4_SCRIPTS)/scan_restitch.tcl
+override ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
+	$(addprefix flow/scripts/,setup.tcl route.tcl)
+override ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
+	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
 
 include flow/flow.mk
 include flow/route.mk
