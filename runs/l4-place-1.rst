@@ -67,13 +67,18 @@ endpoints). The placed layout is ``doc/images/mie_l4_placed.png``.
 IR trial
 --------
 
-``scripts/ir_trial.tcl`` on the placed database, one thread, with every
-instance at four thirds of its power in release 1.1's sign-off run
-(``scripts/ir_watts.py`` on that run's ``ir/VDD.tcl``), 77.46 mW matched by
-name and 21.47 mW spread over the standard cells by area, 98.93 mW in all::
+``make l4-ir-trial`` runs ``scripts/ir_trial.tcl`` on the placed database,
+one thread, with every instance at four thirds of its power in release 1.1's
+sign-off run (``scripts/ir_watts.py`` on the ``ir/VDD.tcl`` of release-2's
+``signoff/mie_boundary.toml`` run, given as ``IR_SOURCE``), 77.46 mW matched
+by name and 21.47 mW spread over the standard cells by area, 98.93 mW in
+all::
 
-    VDD  Worstcase IR drop: 1.05e-02 V   Percentage drop  : 1.50 %
-    VSS  Worstcase IR drop: 1.06e-02 V   Percentage drop  : 1.51 %
+    ir-trial: VDD ir_trial: 77.46 mW listed, 21.47 mW spread over 55761 cells, drop 1.50%, limit 2.0%
+    ir-trial: VSS ir_trial: 77.46 mW listed, 21.47 mW spread over 55761 cells, drop 1.51%, limit 2.0%
+
+The target fails on a rail over its limit, as it did with ``IR_LIMIT=1.5``
+(``ir-trial: FAIL, VSS drop 1.51% over 1.5%``).
 
 Both rails are under the 2% limit, so routing went ahead on the block's grid.
 

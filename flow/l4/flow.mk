@@ -107,6 +107,31 @@ database-checks:
 place-checks: $(FLOW_DIR)/place/place.odb
 	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=place/place
 
+# Static drop of the placed database at the derivative's power, before
+# routing: every instance at four thirds of its power in the block's sign-off
+# run (IR_SOURCE, that run's supply analysis script), since four lanes at full
+# rate switch a third more than three at 750 sectors per 1,000 cycles. What
+# the placed database lacks by name is spread over its cells by area.
+IR_SOURCE ?= $(BUILD)/signoff/mie_boundary/ir/VDD.tcl
+IR_LIMIT ?= 2.0
+IR_DIR := $(FLOW_DIR)/place/ir
+.PHONY: ir-trial
+ir-trial: $(FLOW_DIR)/place/place.odb
+	@mkdir -p $(IR_DIR)
+	python3 scripts/ir_watts.py $(IR_SOURCE) $(IR_DIR)/block_watts.txt
+	awk '{printf "%s %.6e\n", $$1, $$2 * 4 / 3}' $(IR_DIR)/block_watts.txt > $(IR_DIR)/watts.txt
+	total=$$(awk '{sum += $$2} END {printf "%.6f", sum}' $(IR_DIR)/watts.txt); \
+	for net in VDD VSS; do \
+		IR_DB=$(FLOW_DIR)/place/place.odb IR_WATTS=$(IR_DIR)/watts.txt IR_TOTAL=$$total IR_NET=$$net \
+			openroad -no_init -no_splash -exit -threads 1 scripts/ir_trial.tcl > $(IR_DIR)/$$net.log 2>&1 \
+			|| { tail -5 $(IR_DIR)/$$net.log; exit 1; }; \
+		grep -q "Percentage drop" $(IR_DIR)/$$net.log || { echo "ir-trial: no drop reported for $$net"; exit 1; }; \
+		drop=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) *%.*/\1/p' $(IR_DIR)/$$net.log); \
+		echo "ir-trial: $$net $$(grep '^ir_trial:' $(IR_DIR)/$$net.log), drop $$drop%, limit $(IR_LIMIT)%"; \
+		awk -v drop="$$drop" -v limit=$(IR_LIMIT) 'BEGIN {exit !(drop != "" && drop + 0 <= limit + 0)}' \
+			|| { echo "ir-trial: FAIL, $$net drop $$drop% over $(IR_LIMIT)%"; exit 1; }; \
+	done
+
 # Every stage to the ECO stage's database, which is the derivative's final
 # one, its views, then the project's checks on them and the sign-off run.
 SIGNOFF_FLAGS ?=
