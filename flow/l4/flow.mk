@@ -80,7 +80,7 @@ CONFIG := signoff/mie_l4.toml
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 4
 PIN_NET_BOUND := 20
 
-.PHONY: function early place-checks database-checks check-pins signoff
+.PHONY: function early place-checks database-checks signoff
 
 # function at four lanes: lock, design, bench, coverage and mutants
 function:
