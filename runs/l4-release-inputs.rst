@@ -72,3 +72,8 @@ at SS and FF), every check gave the same verdict and the same lines but the
 new one, and the views check's tables were equal byte for byte. These are
 checks, not stage inputs, so no database, view or GDS of release 1.1 depends
 on them.
+
+The project's ``Makefile`` gained the ``l4-TARGET`` targets and the
+derivative's two parts of ``make test``. Its other targets and their recipes
+are unchanged, and the derivative's stages read ``flow/flow.mk`` and
+``flow/route.mk`` as they stand (``flow/l4/flow.mk``).
