@@ -3,9 +3,10 @@ design = "design_l4.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # The four-lane derivative: the block's RTL with MIE_LANES = 4 (design_l4.json),
-# built into build/mie_l4/ by flow/l4/flow.mk.
+# built into build/mie_l4/ by flow/l4/flow.mk, whose final database is the drc
+# stage's: the ECO stage's with the router markers it left cleared.
 [vars]
-layout = "eco/eco"
+layout = "drc/drc"
 
 [files]
 synth = "build/mie_l4/synth/mie.v"

@@ -48,18 +48,37 @@ override ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk $(L4_FILES) flo
 include flow/flow.mk
 include flow/route.mk
 
+# Router markers that the ECO stage left, cleared on its database. The
+# derivative's final database is this stage's.
+DRC_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk \
+	$(addprefix flow/scripts/,setup.tcl gds.tcl) $(L4_SCRIPTS)/drc.tcl
+.PHONY: drc
+drc: $(FLOW_DIR)/drc/drc.gds
+
+$(FLOW_DIR)/drc/inputs.sha: $(DRC_INPUTS) FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/drc/drc.gds: $(FLOW_DIR)/drc/inputs.sha
+	env time -f "drc: %e s" -o $(@D)/time.txt \
+	env MIE_DRC_SOURCE=$(FLOW_DIR)/eco/eco MIE_DRC_REPORTS="$(FLOW_DIR)/eco/eco_drc.rpt $(FLOW_DIR)/eco/setup_drc.rpt" \
+	$(STAGE_RUN) $(L4_SCRIPTS)/drc.tcl > $(@D)/drc.log 2>&1 || (tail -20 $(@D)/drc.log; exit 1)
+	@cat $(@D)/time.txt
+	@grep "^drc:" $(@D)/drc.log
+
+$(FLOW_DIR)/drc/drc.odb $(FLOW_DIR)/drc/drc.spef: $(FLOW_DIR)/drc/drc.gds
+
 # the project's checks, on the derivative's build
 XCHECK_DESIGN := $(L4_DESIGN)
 XCHECK_BUILD := $(BUILD)/xcheck_l4
 SCAN_BUILD := $(BUILD)/scan_l4
 SCAN_ODB := $(FLOW_DIR)/place/place.odb
 SCAN_CHAINS := $(FLOW_DIR)/place/scan_chains.txt
-CLOCK_ODB := $(FLOW_DIR)/eco/eco.odb
-CLOCK_SPEF := $(FLOW_DIR)/eco/eco.spef
+CLOCK_ODB := $(FLOW_DIR)/drc/drc.odb
+CLOCK_SPEF := $(FLOW_DIR)/drc/drc.spef
 CLOCK_SLICES := $(FLOW_DIR)/place/slices.rpt
 CLOCK_BUILD := $(FLOW_DIR)/clock
-VIEWS_CHECK_ODB := $(FLOW_DIR)/eco/eco.odb
-VIEWS_CHECK_SPEF := $(FLOW_DIR)/eco/eco.spef
+VIEWS_CHECK_ODB := $(FLOW_DIR)/drc/drc.odb
+VIEWS_CHECK_SPEF := $(FLOW_DIR)/drc/drc.spef
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 include scripts/clock_report.mk
@@ -67,12 +86,12 @@ include scripts/check_views.mk
 
 # The views stage (flow/route.mk, flow/scripts/views.tcl) reads the block's
 # final database from boundary/. The derivative has its boundary built in and
-# no boundary ECO, so links there name the ECO stage's database.
-$(FLOW_DIR)/boundary/boundary.gds: $(FLOW_DIR)/eco/eco.gds
+# no boundary ECO, so links there name its final database.
+$(FLOW_DIR)/boundary/boundary.gds: $(FLOW_DIR)/drc/drc.gds
 	@mkdir -p $(@D)
-	ln -sf ../eco/eco.odb $(@D)/boundary.odb
-	ln -sf ../eco/eco.spef $(@D)/boundary.spef
-	ln -sf ../eco/eco.gds $(@D)/boundary.gds
+	ln -sf ../drc/drc.odb $(@D)/boundary.odb
+	ln -sf ../drc/drc.spef $(@D)/boundary.spef
+	ln -sf ../drc/drc.gds $(@D)/boundary.gds
 
 $(FLOW_DIR)/boundary/boundary.odb: $(FLOW_DIR)/boundary/boundary.gds
 
@@ -132,11 +151,11 @@ ir-trial: $(FLOW_DIR)/place/place.odb
 			|| { echo "ir-trial: FAIL, $$net drop $$drop% over $(IR_LIMIT)%"; exit 1; }; \
 	done
 
-# Every stage to the ECO stage's database, which is the derivative's final
-# one, its views, then the project's checks on them and the sign-off run.
+# Every stage to the final database, its views, then the project's checks on
+# them and the sign-off run.
 SIGNOFF_FLAGS ?=
-signoff: eco report views clock-report
-	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=eco/eco
+signoff: eco report drc views clock-report
+	$(MAKE) -f flow/l4/flow.mk database-checks DATABASE=drc/drc
 	$(MAKE) -f flow/l4/flow.mk check-views
 	$(MAKE) -f flow/l4/flow.mk xcheck
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
