@@ -48,8 +48,8 @@ override ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk $(L4_FILES) flo
 include flow/flow.mk
 include flow/route.mk
 
-# Router markers that the ECO stage left, cleared on its database. The
-# derivative's final database is this stage's.
+# Router markers and transitions over the limit that the ECO stage left,
+# cleared on its database. The derivative's final database is this stage's.
 DRC_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk \
 	$(addprefix flow/scripts/,setup.tcl gds.tcl) $(L4_SCRIPTS)/drc.tcl
 .PHONY: drc
@@ -60,7 +60,7 @@ $(FLOW_DIR)/drc/inputs.sha: $(DRC_INPUTS) FORCE
 
 $(FLOW_DIR)/drc/drc.gds: $(FLOW_DIR)/drc/inputs.sha
 	env time -f "drc: %e s" -o $(@D)/time.txt \
-	env MIE_DRC_SOURCE=$(FLOW_DIR)/eco/eco MIE_DRC_REPORTS="$(FLOW_DIR)/eco/eco_drc.rpt $(FLOW_DIR)/eco/setup_drc.rpt" \
+	env MIE_CORNERS=ss MIE_DRC_SOURCE=$(FLOW_DIR)/eco/eco MIE_DRC_REPORTS="$(FLOW_DIR)/eco/eco_drc.rpt $(FLOW_DIR)/eco/setup_drc.rpt" \
 	$(STAGE_RUN) $(L4_SCRIPTS)/drc.tcl > $(@D)/drc.log 2>&1 || (tail -20 $(@D)/drc.log; exit 1)
 	@cat $(@D)/time.txt
 	@grep "^drc:" $(@D)/drc.log

@@ -1,11 +1,14 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/gds.tcl
 
-# Router markers that the ECO stage's router calls left: the cells with a pin
-# at each marker move a few sites, and their nets and the marker's nets are
-# routed again. On l4-route-1 three markers, two M3 spacings to the supply
-# via stacks and one M2 short to a gated clock's leaf, stayed through five
-# router calls on the same wires.
+# Router markers and transitions that the ECO stage left. The cells with a
+# pin at each marker move a few sites, each buffer that drives a pin over the
+# slew limit at SS takes a larger size, and their nets and the markers'
+# nets are routed again. On l4-route-1 three markers, two M3 spacings to the
+# supply via stacks and one M2 short to a gated clock's leaf, stayed through
+# five router calls on the same wires, and the scan enable branch of the
+# finalize stage's clock gates (68 loads on a BUFx5) reached 329 ps against
+# 320 ps on its routed wires, which the ECO stage does not repair.
 set source $::env(MIE_DRC_SOURCE)
 set drc_dir $::env(MIE_BUILD)/drc
 file mkdir $drc_dir
@@ -57,17 +60,76 @@ if {![llength $reports]} {
 set report [lindex [lsort -integer -index 0 $reports] end 1]
 set markers [router_markers $report]
 puts "drc: [llength $markers] router markers in $report"
-if {![llength $markers]} {
-    puts "drc: the ECO stage's database is kept as it is"
-    write_db $drc_dir/drc.odb
-    write_def $drc_dir/drc.def
-    write_gds $drc_dir/drc.def $drc_dir/drc.gds
-    file copy -force $source.spef $drc_dir/drc.spef
-    exit
-}
 
 remove_fillers
 global_route -start_incremental
+
+# pins over the slew limit at SS, with the ECO stage's extraction
+read_spef $source.spef
+set ::clock_tree_built 1
+read_sdc constraints/mie_func.sdc
+
+proc slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set resized [dict create]
+for {set round 0} {$round < 4} {incr round} {
+    set violators [slew_violators]
+    puts "drc: slew round $round, [llength $violators] pins over the limit at SS"
+    if {![llength $violators]} {
+        break
+    }
+    set drivers [dict create]
+    foreach name $violators {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -of_objects $net -filter direction==output] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|SL|R)$} $master -> size vt]} {
+            error "drc: $name ($master) drives a pin over the slew limit and is not a buffer"
+        }
+        set index [lsearch -exact $buffer_sizes $size]
+        if {$index < 0 || $index >= [llength $buffer_sizes] - 2} {
+            error "drc: no buffer two sizes larger than $master for $name"
+        }
+        # two sizes up, for margin once the net is routed again
+        set larger [lindex $buffer_sizes [expr {$index + 2}]]_ASAP7_75t_$vt
+        replace_cell $cell $larger
+        dict set resized [$inst getName] $inst
+        incr changed
+        puts "drc: $name from $master to $larger"
+    }
+    if {!$changed} {
+        break
+    }
+}
+if {[llength [slew_violators]]} {
+    error "drc: pins over the slew limit remain after [dict size $resized] buffers were resized"
+}
+
+if {![llength $markers] && ![dict size $resized]} {
+    puts "drc: the ECO stage's database is kept as it is"
+    foreach extension {odb def gds spef} {
+        file copy -force $source.$extension $drc_dir/drc.$extension
+    }
+    exit
+}
 
 # cells with a pin within 1 um of a marker, on one of its signal nets
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -104,18 +166,19 @@ foreach marker $markers {
     puts "drc: $layer marker at ($x1, $y1) on [join $names {, }]"
 }
 
-# Each cell steps three sites east and legalization takes it to the nearest
-# free place, with every other cell locked.
+# Each marker cell steps three sites east and legalization takes it and the
+# resized buffers to the nearest free place, with every other cell locked.
+dict for {name inst} $moved {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 3 * $site_width}] $y
+}
+set moved [dict merge $moved $resized]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-}
-dict for {name inst} $moved {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 3 * $site_width}] $y
 }
 # get_cells misses names that hold escaped brackets, which find_instance takes
 set cells [lmap name [dict keys $moved] {sta::find_instance $name}]
