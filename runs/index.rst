@@ -354,3 +354,28 @@ typical-only SRAM views and are estimates.
      -
      - 0 router violations
      - 8,706.5 (standard cells, sign-off)
+   * - ``l4-place-1`` (four-lane derivative)
+     - synthesis to the clock tree, IR trial 1.50/1.51%
+     - -0.45 (clock tree)
+     -
+     - +7.90 (clock tree)
+     - 0
+     -
+     - 12,855 (design area, placement)
+   * - ``l4-route-1`` (four-lane derivative, first try)
+     - detailed routing stopped after pass 7 with 7 markers
+     -
+     -
+     -
+     - 0
+     - 7
+     -
+   * - ``l4-route-1`` (four-lane derivative)
+     - route, ECO, drc stage, views, checks and ``signoff run --record``: SIGNOFF OPEN (faults)
+     - +7.86
+     - 0
+     - +5.13 (sign-off)
+     - 0
+     - 0 router violations
+     - 9,546.1 (standard cells, sign-off)
+

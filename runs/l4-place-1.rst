@@ -1,5 +1,5 @@
 l4-place-1: the four-lane derivative through the clock tree
-==========================================================
+===========================================================
 
 The first pass of the four-lane derivative (``mie_l4``) from its synthesis to
 the clock tree stage, at commit 4f9fc4f with the stage settings of
@@ -62,7 +62,8 @@ pass:
 
 The early sign-off of the placed database (``make l4-early``) passed lock,
 sdc, constrained, exceptions and the tap rule (SIGNOFF PARTIAL, 37,856 timed
-endpoints). The placed layout is ``doc/images/mie_l4_placed.png``.
+endpoints). The placed layout is ``doc/images/mie_l4_placed.png``, and the
+final database of ``l4-route-1`` is ``doc/images/mie_l4_final.png``.
 
 IR trial
 --------

@@ -121,6 +121,79 @@ setup margin that the `cph_ctr_ready` input gave up, the clocks' means
 6.9 ps apart at FF, and the estimates that rest on the SRAMs' typical-only
 views (Status).
 
+## Four-lane derivative
+
+The four-lane derivative, level `mie_l4`, is the block's RTL built with
+four lanes, which take one sector each cycle. Its design file,
+`design_l4.json`, defines `MIE_LANES` as 4, and the RTL's default stays 3.
+It has its own outline (193.104 x 138.240 um), locked limits
+(`signoff/mie_l4.limits.toml`) and configuration (`signoff/mie_l4.toml`),
+and it builds into `build/mie_l4/` through `make l4-TARGET`
+(`flow/l4/flow.mk`). That file runs the block's stage rules and scripts
+with the derivative's build folder, outline and script folder. The
+derivative's own steps are the data word pins in their lanes' bands, the
+port cells at their pins after global placement, the `clk_core` entry
+buffer inside the clock tree stage once the six macro clock pins have their
+own buffers, a route stage that stops after four passes, and a drc stage
+after the ECO stage for router markers that the ECO stage leaves. Its final
+database is the drc stage's. The specification's section Four-lane
+derivative gives the outline, the width budget and the slicing table, and
+the design review's table names findings D1 to D5 with the runs that
+cover them.
+
+Release 1.1 is unchanged beside it: the diff against 8038686 of every input
+of its stages and configurations is the define's default alone, its
+synthesis netlist is byte for byte release-2's, and its two configurations
+judge the same items after the shared settings moved to
+`signoff/mie_shared.toml` (`runs/l4-release-inputs.rst`).
+
+Figures of the derivative's build at commit e9d6837 (runs l4-place-1 and
+l4-route-1; figures marked sign-off are from `signoff run
+signoff/mie_l4.toml --record` on its final database):
+
+| figure | four-lane derivative |
+|---|---|
+| sustained rate, lanes | 1,000 sectors per 1,000 cycles, 4 lanes (goal at least 990) |
+| synthesized cells | 56,766 (8,122.9 um2) |
+| outline | 193.104 x 138.240 um, 46.24% at floorplan |
+| placed setup at SS | +29.46 ps, with ideal clocks |
+| IR trial, placed | 1.50% VDD, 1.51% VSS at 98.9 mW |
+| setup at SS (sign-off) | +7.86 ps (worst at `u_ctr_cache.miss_state[1]`) |
+| hold (sign-off) | +5.13 ps |
+| cells, area (sign-off) | 61,339 placed, 9,546.1 um2, 51.64% |
+| power (sign-off, workload) | 75.04 mW |
+| static IR drop (sign-off) | 1.21% |
+| clock skew, clk_core at SS | 82.4 ps (insertion 292.9 to 375.4 ps) |
+| farthest pin reach | 6.3 um (`l2_req_addr[3]`), bound 20 um |
+| views check | largest difference 1.11 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps |
+| sign-off | SIGNOFF OPEN, 28 passed, faults open (one listed fault) |
+
+Stage times at four threads, 14 for routing: synthesis 120 s, floorplan
+54 s, placement 852 s, clock tree 30 s and its repair 936 s, global route
+149 s, detailed route 5,098 s, final 94 s, ECO setup 2,232 s and hold 572
+s, drc 915 s.
+
+Closed for the derivative: function at four lanes (bench, coverage and
+mutants), the outline as locked, placement with every pin within 20 um of
+its cells, the lane bands, the IR trial before routing, the clock tree with
+the six macro clock buffers ahead of the entry buffer, routing, the ECO
+stage, the drc stage, the views and every project check on the final
+database, and sign-off on it with every check passing but one fault (runs
+l4-place-1 and l4-route-1). Open for the derivative, each in
+`signoff/pending`:
+
+- The die area goal: the block's rule applied to the frozen synthesis gives
+  510 rows of 3,570 sites (193.860 x 138.780 um) where the locked goal and
+  the flow keep 508 of 3,556 (193.104 x 138.240 um), fixed from the lane
+  count trial. The goal passes as locked.
+- The fault `request_valid_no_reset`, taken over from the block, is not
+  caught at four lanes: the four-state check passes on it, by reasoning
+  because nothing at four lanes keeps the unreset flop's value past the
+  first clock. The four-lane branch's own fault is caught.
+- Release 2.0 (a clean rebuild from an empty folder with `--release`) has
+  not been run. Hold is +5.13 ps, at the ECO stage's 5 ps margin,
+  and the two clocks' means differ by 9.2 ps at FF.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -131,11 +204,15 @@ It runs the reference model's tests, `signoff run signoff/mie.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and
 the flow through placement with its floorplan, slice and Vt checks, a scan
 shift through every chain of the placed netlist, and `signoff run --early` on
-the placed database. Its parts run four at a time, the function checks beside
-the flow and the placed design's checks beside each other. It took 16 to 20
-minutes in a clean clone with an empty HOME (commits 5697cba, c516f74 and
-b225e4b, each beside other runs), and 12 min 50 s at d35983e, against 17 to
-31 minutes one part at a time.
+the placed database. It runs the same for the four-lane derivative: its
+function checks at four lanes (`make l4-function`), its four-state check
+(`make l4-xcheck`), and its synthesis and placement with the floorplan, lane
+band, slice, Vt, scan shift and pin net checks and its early sign-off. Its
+parts run four at a time, the derivative's placement first, since it is the
+longest. It took 28 min 41 s in a clean clone of 520705d with an empty HOME,
+while the derivative's detailed routing ran beside it at 14 threads (the
+derivative's placement took 1,235 s there and 852 s alone). Before the
+derivative joined it, it took 12 min 50 s at d35983e.
 
 `make signoff` builds every stage to the ECO stage's database (release
 1.0's), its report stage, the boundary ECO and its report stage, the
@@ -187,10 +264,12 @@ Hand-off views.
 
 The sign-off faults check (`signoff run signoff/mie.toml --only faults`)
 plants each `[[fault]]` of the configuration in a copy of the project and
-its build, and needs the placed database: `make place` first. The seven in
-`signoff/mie_block.toml` serve both configurations: five belong to the
-project's own checks and two to the bench. `signoff/mie_boundary.toml`
-adds an eighth, which needs the boundary database too:
+its build, and needs the placed database: `make place` first. The two of
+the bench are in `signoff/mie_shared.toml`, which every configuration
+includes. The five of the project's own checks on `build/mie/` are in
+`signoff/mie_block.toml`, which both of the block's configurations include,
+and `signoff/mie_boundary.toml` adds an eighth, which needs the boundary
+database too:
 
 | fault | planted by | caught by |
 |---|---|---|
@@ -202,6 +281,25 @@ adds an eighth, which needs the boundary database too:
 | accumulator without its slot bypass | `tests/faults/accumulator_no_bypass.patch` | bench |
 | rekey mask bit of sector 0 never cleared | `tests/faults/rekey_mask_stuck.patch` | bench |
 | release 1.0's database in place of the boundary ECO's | `cp` of `build/mie/eco/eco.odb` | `make check-pins-as-built` (58 pins beyond 20 um) |
+
+`signoff/mie_l4.toml` plants its own seven in `build/mie_l4/`: the five
+above with `FAULT_BUILD=build/mie_l4` and the derivative's targets (`make
+l4-scan-shift`, `make l4-xcheck`, `make l4-check-floorplan-as-built`), a
+lane's key power flops moved out of its band (`tests/faults/l4_key_power_moved.tcl`,
+caught by `scripts/check_lanes.tcl`), and the four-lane branch's
+`gear_busy` left undriven (`tests/faults/four_lane_gear_busy_undriven.patch`),
+which only the four-state check at four lanes catches.
+
+The derivative's targets are `make l4-synth`, `l4-floorplan`, `l4-place`,
+`l4-cts`, `l4-route`, `l4-final`, `l4-eco`, `l4-drc`, `l4-views`,
+`l4-clock-report`, `l4-check-views`, `l4-place-checks` and
+`l4-database-checks DATABASE=STAGE/NAME` (floorplan, lane band, slice, Vt,
+scan shift and pin net checks), `l4-ir-trial` (static drop of the placed
+database at four thirds of the block's sign-off instance powers, from
+`IR_SOURCE`, against 2%), and `l4-signoff`, which builds every stage to the
+final database and its views, runs the project's checks and the views check
+on them and the four-state check, and then `signoff run
+signoff/mie_l4.toml`.
 
 Tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys,
@@ -218,17 +316,19 @@ and Python 3 with pytest.
 | `tests/faults/` | the sign-off faults: RTL patches and scripts that damage a copied database |
 | `protocol/` | the Murphi models of the counter cache protocol and pipelines |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the team's OpenROAD stages |
+| `flow/` | ORFS synthesis settings and the team's OpenROAD stages; `flow/l4/` the four-lane derivative's settings, its own scripts and links to the block's |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the two sign-off configurations and their shared part, the locked limits and the pending list |
+| `signoff/` | the block's two sign-off configurations and the derivative's, their shared parts, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Status
 
 This section describes commit 8038686 (release 1.1), with figures from
-runs rebuild-2, boundary-3 and release-2; the commits after it change only
-the run records and this file.
+runs rebuild-2, boundary-3 and release-2. The commits after it add the
+four-lane derivative, whose state is given in its own section, and leave
+release 1.1's stage inputs unchanged but for the lane count define's
+default (`runs/l4-release-inputs.rst`).
 
 Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
