@@ -209,10 +209,11 @@ function checks at four lanes (`make l4-function`), its four-state check
 (`make l4-xcheck`), and its synthesis and placement with the floorplan, lane
 band, slice, Vt, scan shift and pin net checks and its early sign-off. Its
 parts run four at a time, the derivative's placement first, since it is the
-longest. It took 28 min 41 s in a clean clone of 520705d with an empty HOME,
-while the derivative's detailed routing ran beside it at 14 threads (the
-derivative's placement took 1,235 s there and 852 s alone). Before the
-derivative joined it, it took 12 min 50 s at d35983e.
+longest. It took 30 min 2 s in a clean clone of 68e6169 with an empty HOME
+and nothing else running, and 28 min 41 s at 520705d beside the derivative's
+detailed routing. The derivative's placement takes about 1,240 s of that
+beside the other parts (852 s alone), so CI is above its 20-minute aim.
+Before the derivative joined it, it took 12 min 50 s at d35983e.
 
 `make signoff` builds every stage to the ECO stage's database (release
 1.0's), its report stage, the boundary ECO and its report stage, the
