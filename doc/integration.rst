@@ -276,8 +276,10 @@ How to use the timing models:
   and nets, 10% on the SRAMs' cells), so the top sets its derates to 1.0 on
   the ``mie`` cell.
 - The arcs were found at the transition that the SDC's driver
-  (``BUFx4_ASAP7_75t_L``) gives each pin, 65.0 ps on ``clk_core`` at SS and
-  30.4 ps at FF. The scalar check arcs do not follow another transition.
+  (``BUFx4_ASAP7_75t_L``) gives each pin into the load behind it,
+  ``mie_ss_input_slews.sdc`` and ``mie_ff_input_slews.sdc``: on
+  ``clk_core``, which drives only the entry buffer, 12.9 ps rising at SS
+  and 7.0 ps at FF (views of run boundary-3). The scalar check arcs do not follow another transition.
 - The models are of the func mode, with ``scan_en`` held at 0. Shift-mode
   timing has no model.
 - Each model's clock pins carry ``min_clock_tree_path`` and
@@ -312,3 +314,183 @@ them with a 10% derate, so every figure that rests on an SRAM is an estimate:
 the paths through the SRAMs in the timing models and reports, their
 clock-pin timing, the power (49.10 mW of the 74.17 mW are the SRAMs' views)
 and the IR drop that this power causes.
+
+
+Four-lane derivative (release 2.0)
+----------------------------------
+
+The four-lane derivative, level ``mie_l4``, is the block's RTL with
+``MIE_LANES`` = 4 (``design_l4.json``), built by ``flow/l4/flow.mk`` into
+``build/mie_l4/``. Its ports, port names, pin layers and edges, clocks,
+modes, SDC, resets, scan plan, keep-out size and supply grid are the
+block's, and everything above holds for it except what this section gives.
+It is described in the MADELEINE-MIE Specification, section Four-lane
+derivative. Every figure here is from run ``release-3`` (release 2.0,
+commit 845e0a2, built from an empty build folder), whose final database is
+the drc stage's, ``build/mie_l4/drc/drc.odb``.
+
+Differences from release 1.1 that an integrator sees:
+
+========================== ============================== ==============================
+item                       release 1.1 (``mie``)          release 2.0 (``mie_l4``)
+========================== ============================== ==============================
+lanes (``CONFIG``)         3                              4
+sustained rate             750 sectors per 1,000 cycles   1,000 sectors per 1,000 cycles
+die                        186.300 x 133.380 um           193.104 x 138.240 um
+core                       185.220 x 132.300 um           192.024 x 137.160 um
+keep-out (northeast)       (168.300, 115.380) to          (175.104, 120.240) to
+                           (186.300, 133.380)             (193.104, 138.240)
+``clk_core`` pin           east, 9.9 um above the corner  east, 21.5 um above the corner
+``VDD`` / ``VSS`` straps   25 / 26 on M9                  26 / 27 on M9
+cells (final)              55,025                         61,339
+power, bench workload      74.20 mW                       75.04 mW
+static IR drop             1.38% / 1.49%                  1.21% / 1.14%
+farthest pin reach         19.8 um                        6.3 um
+boundary                   boundary ECO after routing     built in from placement on
+views folder               ``build/mie/views/``           ``build/mie_l4/views/``
+========================== ============================== ==============================
+
+A partial write lands earlier with no gearbox, and the latencies of the
+MADELEINE-MIE Specification are otherwise unchanged. Software reads the lane
+count from ``CONFIG``; the key programming sequence is the same.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 193.104 x 138.240 um with its origin at the lower left corner,
+and the core lies 0.540 um inside it on every side, 508 rows of 3,556 sites.
+The 18 x 18 um keep-out is at the new northeast corner, from (175.104,
+120.240) to (193.104, 138.240) um, open below M8 in the abstract as in the
+block (the views check of run ``release-3`` tests that). The pins sit at
+other positions than release 1.1's, so a top that reuses the block's pin
+plan must take the new positions from ``build/mie_l4/views/mie.lef``. From
+that abstract:
+
+=========== ========================================= ===== ==================================
+edge        ports                                     layer pin centres
+=========== ========================================= ===== ==================================
+west        483 ``l2_req_*``, ``l2_rsp_*``            M4    y 0.780 to 137.196 um
+north       259 ``cph_ctr_*``, ``cph_pad_*``          M5    x 21.900 to 174.060 um
+south       334 ``mdc_rd_*``, ``mdc_fill_*``,         M5    x 140.076 to 190.284 um
+            ``mdc_wb_*``
+east        127: 106 ``s_axi_*``, ``clk_core``,       M4    y 0.780 to 119.148 um
+            ``clk_cfg``, 2 resets, 17 scan pins
+=========== ========================================= ===== ==================================
+
+Each 64-bit word of ``l2_req_data`` has its pins in the band of the lane
+that multiplies it, since each lane lies at the height of its word:
+
+====== ======================= ===========================
+word   lane band (y, um)       ``l2_req_data`` pins (y, um)
+====== ======================= ===========================
+0      0.0 to 34.6             3.084 to 34.476
+1      34.6 to 69.1            38.220 to 68.844
+2      69.1 to 103.7           69.516 to 103.596
+3      103.7 to 138.2          103.788 to 137.196
+====== ======================= ===========================
+
+On the east edge ``clk_core`` is at y = 21.516 um, ``clk_cfg`` at 87.660,
+``rst_cfg_n`` at 92.652, ``rst_core_n`` at 99.180, ``scan_en`` at
+115.020, ``scan_in[0..7]`` at 1.164 to 1.836 and ``scan_out[0..7]`` at
+114.924 down to 114.252 um. Every switching pin reaches the cells of its
+net within 6.3 um (``l2_req_addr[3]``), under the 20 um bound of the
+MADELEINE-MIE Specification, section Floorplan (``scripts/check_pins.tcl``,
+1,084 switching ports). The port cells are placed at their pins from global
+placement on, so no boundary ECO follows.
+
+Clocks
+~~~~~~
+
+The ``clk_core`` pin drives only the entry buffer
+``boundary_entry_clk_core8997`` (``BUFx12_ASAP7_75t_L``), 1.1 um from it,
+which drives two loads: a delay buffer of the tree, ``delaybuf_43_clk_core``,
+whose lower left corner is at (186.7, 25.4) um, and the root buffer of the
+main tree, ``clkbuf_0_clk_core``, at (116.8, 65.9) um. Before the buffer
+went in, the pin's net reached 123.7 um. The clock tree stage
+puts it in after the six SRAM clock pins have their own clock buffers, so
+the SRAMs stay on the main tree. The ``clk_cfg`` pin drives the first of
+its tree's balance buffers (``BUFx4_ASAP7_75t_L``) 5.1 um from it.
+
+Insertion delay from each clock pin to the sinks (registers and SRAM clock
+pins, rising edge, midway between early and late), from ``make
+l4-clock-report`` on the final database of run ``release-3``, in ps:
+
+========== ======== ======= ======= ======= =======
+clock      corner   min     mean    max     skew
+========== ======== ======= ======= ======= =======
+clk_core   SS       292.9   332.8   375.4   82.4
+clk_core   FF       185.7   205.4   226.1   40.5
+clk_cfg    SS       319.2   330.9   346.6   27.4
+clk_cfg    FF       189.5   196.3   206.4   16.9
+========== ======== ======= ======= ======= =======
+
+The two clocks' means differ by 1.9 ps at SS and 9.1 ps at FF, ``clk_core``
+the later at both. The ``clk_core`` port registers lie within 42.6 ps of
+their clock's mean at SS and 20.3 ps at FF, the ``clk_cfg`` port registers
+within 15.4 ps and 8.0 ps. The top balances its trees to the means, against
+which the port budgets count, as for the block.
+
+Pin terms: a top that times the block through its Liberty models computes
+the driver of each clock into its pin as a lumped load. That differs from
+the flat block by 0.08 ps at SS and 0.33 ps at FF on ``clk_core``, and by
+0.06 ps and 0.18 ps on ``clk_cfg`` (views check of run ``release-3``). The
+models' arcs were found at an input transition on ``clk_core`` of 12.9 ps
+rising at SS and 7.1 ps at FF (``mie_ss_input_slews.sdc``,
+``mie_ff_input_slews.sdc``).
+
+Port timing
+~~~~~~~~~~~
+
+The SDC and its budgets are the block's. Hold at FF on the inputs, flat
+timing as sign-off times it on the final database of run ``release-3``
+(``build/mie_l4/views_check/flat_FF.tsv``), worst input of each interface:
+L2 +9.96 ps (``l2_req_slot[4]``), cipher +12.07 ps (``cph_pad_data[49]``),
+metadata +17.39 ps (``mdc_fill_data[117]``), AXI4-Lite +12.22 ps
+(``s_axi_wdata[23]``), resets +7.82 ps (``rst_cfg_n``) and scan +7.49 ps
+(``scan_in[0]``), each above the 5 ps that the hold repair leaves. A
+neighbour whose launching clock arrives earlier than the block's registers,
+or whose output changes sooner after the edge, adds that difference on its
+side. Setup and hold of the whole design at sign-off: +7.86 ps setup at SS
+and +5.13 ps hold at FF.
+
+The views check (``make l4-check-views``) compared 1,081 timed ports of
+the derivative's models with the flat block: the largest difference is
+1.11 ps at SS (``mdc_wb_data[114]``) and 0.66 ps at FF
+(``l2_req_addr[10]``), with no port over 2 ps and none over the 5 ps
+tolerance. It does not check shift mode, TT, setup at FF, hold at SS, the
+netlist and SPEF at a top or the pins' geometry, as for the block.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are ``VDD`` (26) and ``VSS`` (27) M9 straps of 1.6 um
+running north to south from y = 0.531 to 137.709 um, which the top-level
+grid contacts along their length; the grid below them is the block's.
+
+Sign-off of run ``release-3`` gives 75.04 mW at TT on the bench's workload
+(5,731.4 ns), of which 49.12 mW is in the SRAMs' views, 5.15 mW in the
+clock trees and 0.86 mW leakage. The static IR drop, fed over all the M9
+straps, is 1.21% (8.44 mV) on ``VDD`` and 1.14% on ``VSS``, under the
+block's 2% share of the chip's limit on each rail. The bench measured
+1,000 sectors per 1,000 cycles in every run, but its workload is nearly
+as long at three lanes (5,727.8 ns) as at four, so it does not hold the
+lanes busy at full rate throughout and its power is not the full-rate
+power. The full-rate figure is an estimate: the IR trial of run
+``l4-place-1`` put every instance at four thirds of its power in the
+block's sign-off, 98.93 mW in all, on the placed database, and gave 1.50%
+on ``VDD`` and 1.51% on ``VSS``, still under 2%. A top that budgets the
+derivative's supply at full rate takes about 99 mW, with the caveat below
+that 49 mW of it rests on typical-only SRAM views.
+
+Views
+~~~~~
+
+``make l4-views`` writes the same set of views as the block's, from the
+derivative's final database, into ``build/mie_l4/views/``: ``mie.gds``,
+``mie.lef``, ``mie_ss.lib``, ``mie_ff.lib`` (derates folded in, as for the
+block), ``mie.v``, ``mie.spef``, ``mie_func.sdc``, ``mie_shift.sdc`` and
+``mie_slices.rpt``. ``make l4-signoff`` rebuilds every stage from committed
+files, the views, the project's checks and the derivative's sign-off run.
+None of the views is committed. The SRAM views are typical-only, so the
+paths through the SRAMs, their clock-pin timing, the power and the IR drop
+are estimates, as for the block.

@@ -379,3 +379,11 @@ typical-only SRAM views and are estimates.
      - 0 router violations
      - 9,546.1 (standard cells, sign-off)
 
+   * - ``release-3`` (release 2.0, four-lane derivative, commit 845e0a2)
+     - ``make l4-signoff`` from an empty build folder (SIGNOFF OPEN) and ``signoff run --release``: SIGNOFF FAIL, faults 8 of 9; equal to ``l4-route-1``
+     - +7.86
+     - 0
+     - +5.13 (sign-off)
+     - 0
+     - 0 router violations
+     - 9,546.1 (standard cells, sign-off)

@@ -51,35 +51,38 @@ planted all 8 faults and each was caught. Release 1.0's configuration,
 `signoff/mie.toml`, passed in the same step on the ECO stage's database
 with release 1.0's figures. The release build's netlist, DEFs and views
 are byte for byte equal to those of run boundary-3, and its GDS equal by
-XOR. Every figure that rests on the SRAMs' typical-only views is an
-estimate.
+XOR. The derivative's column is from release 2.0, the four-lane
+derivative built by `make l4-signoff` from an empty build folder in a clean
+clone of commit 845e0a2 (run release-3, `runs/release-3.rst`), whose
+release run gave SIGNOFF FAIL on one fault (section Release 2.0). Every
+figure that rests on the SRAMs' typical-only views is an estimate.
 
-| target | required | measured | from |
-|---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | `signoff run` |
-| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | `signoff run` |
-| clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | `signoff run` |
-| port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | `signoff run` |
-| modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | `signoff run` |
-| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the final netlist | `make scan-shift` |
-| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | `make check-floorplan`, sign-off goals |
-| keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or signal wire in it on the placed and on the final database | floorplan check |
-| pin edges, macro orientation, layers M2 to M7 | as planned | all pass on the placed and on the final database, no signal wire below M2 or above M7 | floorplan check |
-| SLVT share | at most 32% | 0.09% of the final database's cells | `scripts/check_vt.tcl` |
-| sliced registers within 2 um of their sites | every one | 768 of 768 on the final database | `scripts/check_slices.tcl` |
-| no unknown control output after reset | none | 12 control outputs known in all 915 cycles | `make xcheck` |
-| sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | bench `test=workload` |
-| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | `signoff run` |
-| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | `signoff run` |
-| static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | `signoff run` |
-| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | `signoff run` |
-| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | `signoff run`, `make clock-report` |
-| port buffers | every port | every port meets a buffer | `signoff run` |
-| utilization | as sign-off counts it | 52.05% of the core on the boundary database | `signoff run` |
-| faults of the project's checks and the bench | each caught | 8 of 8 | `signoff run` |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | `make views`, `make check-views` |
-| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | `make check-pins` |
-| boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | `signoff run` (frozen) |
+| target | required | release 1.1 (`mie`, run release-2) | release 2.0 (`mie_l4`, run release-3) | from |
+|---|---|---|---|---|
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | +7.86 ps at SS, +119.74 ps at TT, +175.58 ps at FF in func; met in shift | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | +5.13 ps at FF, +10.30 ps at TT, +5.32 ps at SS, in both modes | `signoff run` |
+| clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | the same SDC, no exceptions between the clocks; crossings pass | `signoff run` |
+| port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | the same SDC; the sign-off timing groups pass on it | `signoff run` |
+| modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | both timed at SS, TT and FF on the routed database | `signoff run` |
+| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the final netlist | 8 chains; a shift through every chain passes on the final netlist (2,502 shift cycles) | `make scan-shift` |
+| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | 193.104 x 138.240 um (26,694.70 um2), 46.24%, frozen; the rule gives 510 rows of 3,570 sites (listed open) | `make check-floorplan`, sign-off goals |
+| keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or signal wire in it on the placed and on the final database | floorplan check passes on the final database | floorplan check |
+| pin edges, macro orientation, layers M2 to M7 | as planned | all pass on the placed and on the final database, no signal wire below M2 or above M7 | floorplan check passes on the final database; lane bands pass (`scripts/check_lanes.tcl`) | floorplan check |
+| SLVT share | at most 32% | 0.09% of the final database's cells | 0.07% of the final database's cells | `scripts/check_vt.tcl` |
+| sliced registers within 2 um of their sites | every one | 768 of 768 on the final database | 768 of 768 on the final database | `scripts/check_slices.tcl` |
+| no unknown control output after reset | none | 12 control outputs known in all 915 cycles | 12 control outputs known in all 915 cycles at four lanes (`make l4-xcheck`) | `make xcheck` |
+| sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | 1,000 at four lanes, unscaled | bench `test=workload` |
+| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | 61,339 standard cells on the final database (9,546.1 um2) | `signoff run` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | pass: no router marker, open or short, 457,350 um of wire, 597,457 vias | `signoff run` |
+| static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | 1.21% on VDD (8.44 mV) and 1.14% on VSS | `signoff run` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | DRC and gate simulation (20 of 20) pass; power 75.04 mW, of which 49.12 mW in the SRAMs' views and 5.15 mW in the clock trees | `signoff run` |
+| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | skew 82.4 ps at SS, clock slew 57.7 ps at most (limit 60 ps); port-register skew of clk_core 42.5 ps at SS against 44.45 ps | `signoff run`, `make clock-report` |
+| port buffers | every port | every port meets a buffer | every port meets a buffer | `signoff run` |
+| utilization | as sign-off counts it | 52.05% of the core on the boundary database | 51.64% of the core on the final database | `signoff run` |
+| faults of the project's checks and the bench | each caught | 8 of 8 | 8 of 9: `request_valid_no_reset` not caught, equivalent at four lanes (listed open) | `signoff run` |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | all built by `make l4-views` in release-3; 1.11 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
+| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | farthest 6.3 um; `clk_core` drives its entry buffer 1.1 um away | `make check-pins` |
+| boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | no boundary ECO: the boundary is built in from placement on | `signoff run` (frozen) |
 
 ## Release 1.0
 
@@ -120,6 +123,41 @@ the GDS by XOR. Open at release: hold at FF at the ECO stage's margin, the
 setup margin that the `cph_ctr_ready` input gave up, the clocks' means
 6.9 ps apart at FF, and the estimates that rest on the SRAMs' typical-only
 views (Status).
+
+## Release 2.0
+
+Release 2.0 is the four-lane derivative at commit 845e0a2, recorded in
+`runs/release-3.rst`. In a clean clone of it, beside the locked files, with
+an empty HOME and `build/` linked to an empty folder:
+
+| step | verdict | time |
+|---|---|---|
+| `make l4-signoff` | every stage of the derivative built from empty to its final database (the drc stage's), its views and clock report; floorplan, lane band, slice, Vt, scan shift and pin net checks on the final database, the views check at SS and FF (0 failures at 5 ps, largest 1.11 and 0.66 ps) and the four-state check at four lanes passed; `signoff run signoff/mie_l4.toml`: SIGNOFF OPEN, 29 passed, faults open on its one listed fault | 13,464 s |
+| `signoff run signoff/mie_l4.toml --release` | SIGNOFF FAIL, release bars applied, 29 passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels), lock 3 of 3, goals 9 of 9, record 17 of 17, faults 8 of 9 | 1,152 s |
+
+Release 2.0 is not signed off. Its misses:
+
+- faults 8 of 9: `request_valid_no_reset`, the block's fault of the request
+  register's valid flop without reset, is not caught at four lanes. The
+  four-lane branch ties `request_take` to 1, so the flop's next state is
+  `accepted` alone and its old value never reaches the design; a probe of
+  the four-state bench showed the faulty flop 0 from the first clock of the
+  reset. The fault is equivalent at four lanes, so no test at the ports can
+  catch it; it stays listed in `signoff/pending`, which a release does not
+  accept.
+- `signoff/pending` also lists the die area goal, which passes as locked
+  (26,695 um2) while the block's rule gives 510 rows of 3,570 sites
+  (193.860 x 138.780 um), a misstatement of the limit against the
+  requirements' rule.
+
+Figures: setup +7.86 ps at SS, hold +5.13 ps at FF, 61,339 cells
+(9,546.1 um2), 75.04 mW, IR drop 1.21%, 1,000 sectors per 1,000 cycles at 4
+lanes. The figures, netlist, abstract and Liberty models equal run
+l4-route-1's. In the same clone release 1.1's synthesis netlist is byte for
+byte release-2's (sha256 542640bb...326adf), and the diff against 8038686
+over its stage and configuration inputs is the define's default alone.
+The derivative's integration notes are in `doc/integration.rst`, section
+Four-lane derivative (release 2.0).
 
 ## Four-lane derivative
 
@@ -187,12 +225,16 @@ l4-place-1 and l4-route-1). Open for the derivative, each in
   the flow keep 508 of 3,556 (193.104 x 138.240 um), fixed from the lane
   count trial. The goal passes as locked.
 - The fault `request_valid_no_reset`, taken over from the block, is not
-  caught at four lanes: the four-state check passes on it, by reasoning
-  because nothing at four lanes keeps the unreset flop's value past the
-  first clock. The four-lane branch's own fault is caught.
-- Release 2.0 (a clean rebuild from an empty folder with `--release`) has
-  not been run. Hold is +5.13 ps, at the ECO stage's 5 ps margin,
-  and the two clocks' means differ by 9.2 ps at FF.
+  caught at four lanes: the four-state check passes on it, because the
+  four-lane branch ties `request_take` to 1 and the flop's old value never
+  reaches its next state, so the fault is equivalent there (shown by a
+  probe that printed the flop at every reset cycle). The four-lane
+  branch's own fault is caught.
+- Release 2.0 was rebuilt from an empty folder and its `--release` run
+  gave SIGNOFF FAIL on the fault above (section Release 2.0,
+  `runs/release-3.rst`).
+- Hold is +5.13 ps, at the ECO stage's 5 ps margin, and the two clocks'
+  means differ by 9.1 ps at FF.
 
 ## Building and testing
 
@@ -300,7 +342,10 @@ database at four thirds of the block's sign-off instance powers, from
 `IR_SOURCE`, against 2%), and `l4-signoff`, which builds every stage to the
 final database and its views, runs the project's checks and the views check
 on them and the four-state check, and then `signoff run
-signoff/mie_l4.toml`.
+signoff/mie_l4.toml`. From an empty build folder `make l4-signoff` took
+3 h 44 min (run release-3), 100 minutes of it detailed routing at 14
+threads. `make signoff` is unchanged and builds release 1.1 alone; it
+was last run from empty in release-2.
 
 Tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
 off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys,
@@ -325,11 +370,16 @@ and Python 3 with pytest.
 
 ## Status
 
-This section describes commit 8038686 (release 1.1), with figures from
-runs rebuild-2, boundary-3 and release-2. The commits after it add the
-four-lane derivative, whose state is given in its own section, and leave
-release 1.1's stage inputs unchanged but for the lane count define's
-default (`runs/l4-release-inputs.rst`).
+Two levels are built from this repository. Release 1.1 (level `mie`,
+commit 8038686) is signed off; release 2.0 (level `mie_l4`, commit
+845e0a2) is built and checked from an empty folder but not signed off,
+with one fault open. The first part below describes release 1.1, with
+figures from runs rebuild-2, boundary-3 and release-2; the commits after it
+add the four-lane derivative and leave release 1.1's stage inputs unchanged
+but for the lane count define's default (`runs/l4-release-inputs.rst`).
+The second part describes the derivative, with figures from run release-3.
+
+### Release 1.1 (`mie`)
 
 Closed: the specification and interface documents, the reference model, the
 two Murphi models (`make model`), the frozen RTL at LANES = 3, the testbench
@@ -388,3 +438,38 @@ Open:
 The SDC sets no slew limit on clock paths, so no clock-slew script is
 needed; sign-off's own clock slew limit of 60 ps is met. The block is flat,
 so no flat timing across a hierarchy is needed.
+
+### Release 2.0, four-lane derivative (`mie_l4`)
+
+Closed: function at four lanes (bench, coverage and mutants), the outline
+as locked, the floorplan with every pin within 20 um of its cells from
+placement on (farthest 6.3 um), the lane bands, the IR trial before
+routing (1.50% and 1.51% at four thirds of the block's power), the clock
+tree with the six macro clock buffers ahead of the `clk_core` entry buffer,
+routing with no router marker, timing in both modes at every corner
+(+7.86 ps setup at SS, +5.13 ps hold at FF), the hand-off views with the
+views check at 5 ps (largest 1.11 ps at SS and 0.66 ps at FF), every
+project check on the final database, the integration notes
+(`doc/integration.rst`, section Four-lane derivative (release 2.0)), and a
+rebuild from an empty folder by one command, `make l4-signoff`, whose
+figures equal run l4-route-1's (run release-3).
+
+Open:
+
+- `signoff run signoff/mie_l4.toml --release` gives SIGNOFF FAIL on one
+  fault, `request_valid_no_reset`, which is equivalent at four lanes and
+  listed in `signoff/pending` (section Release 2.0).
+- The die area limit does not follow the requirements' rule (510 rows of
+  3,570 sites by the rule, 508 of 3,556 locked), listed in
+  `signoff/pending`.
+- Hold at FF is +5.13 ps, at the ECO stage's 5 ps margin, and the two
+  clocks' means differ by 9.1 ps at FF (1.9 ps at SS).
+- The sign-off power, 75.04 mW, is on the bench's workload, which does not
+  hold the lanes busy at full rate throughout; the full-rate figure, about
+  99 mW, is an estimate from the IR trial's scaling.
+- As for the block, the SRAM views are typical only, the views check covers
+  func mode at SS and FF only, and sign-off's DRC deck ran on 56 of the
+  die's 280 windows; 107 of 27,978 compare points of the RTL comparison
+  rest on 20,000 random cycles.
+- `make test` takes about 30 minutes, above the 20-minute aim, mostly the
+  derivative's placement.
