@@ -251,8 +251,8 @@ function checks at four lanes (`make l4-function`), its four-state check
 (`make l4-xcheck`), and its synthesis and placement with the floorplan, lane
 band, slice, Vt, scan shift and pin net checks and its early sign-off. Its
 parts run four at a time, the derivative's placement first, since it is the
-longest. It took 30 min 2 s in a clean clone of 68e6169 with an empty HOME
-and nothing else running, and 28 min 41 s at 520705d beside the derivative's
+longest. It took 21 min 1 s in a clean clone of adb2400 with an empty HOME
+and nothing else running, 30 min 2 s at 68e6169, and 28 min 41 s at 520705d beside the derivative's
 detailed routing. The derivative's placement takes about 1,240 s of that
 beside the other parts (852 s alone), so CI is above its 20-minute aim.
 Before the derivative joined it, it took 12 min 50 s at d35983e.
@@ -471,5 +471,5 @@ Open:
   func mode at SS and FF only, and sign-off's DRC deck ran on 56 of the
   die's 280 windows; 107 of 27,978 compare points of the RTL comparison
   rest on 20,000 random cycles.
-- `make test` takes about 30 minutes, above the 20-minute aim, mostly the
-  derivative's placement.
+- `make test` took 21 min 1 s at adb2400 (30 min 2 s at 68e6169), just
+  above the 20-minute aim, mostly the derivative's placement.
