@@ -3,6 +3,7 @@
 #                 the flow through global placement with its early sign-off and floorplan check,
 #                 and the same of the four-lane derivative
 # make model      Murphi models of the counter cache protocol and pipelines (outside CI)
+# make reset-proof  equivalence proof of the fault request_valid_no_reset at four and three lanes (outside CI)
 # make signoff    every stage to GDS, the boundary ECO, both sign-off runs and the project's own checks
 # make views      hand-off views
 # make l4-TARGET  TARGET of the four-lane derivative (flow/l4/flow.mk), built into build/mie_l4/
@@ -24,6 +25,7 @@ all: test
 -include flow/route.mk
 -include flow/boundary.mk
 -include protocol/protocol.mk
+-include formal/formal.mk
 -include scripts/xcheck.mk
 -include scripts/scan_shift.mk
 -include scripts/clock_report.mk

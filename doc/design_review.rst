@@ -305,6 +305,34 @@ lanes were found sound.
        locked. A survivor found later gets a better test in a new bench file.
      - ``signoff run signoff/mie_l4.toml --only lock,design,bench,coverage,mutants``
        in CI (``make l4-function``)
+   * - D6
+     - The outline was fixed from the lane count trial's synthesis, not the
+       frozen four-lane synthesis. The frozen RTL gives 12,177.6 um2 of
+       cells, taps and macros, 26,473 um2 of core at 46% and 509.3 rows at
+       aspect 1.4, so the rule gives 510 rows of 3,570 sites (193.860 x
+       138.780 um, 45.88%), where the outline held 508 rows of 3,556
+       (193.104 x 138.240 um, 46.24%).
+     - serious
+     - The die-area goal is 26,903.2 to 26,904.6 um2 for 193.860 x
+       138.780 um, and the derivative is laid out again in that outline,
+       its macro positions, keep-out and word pin bands derived from it.
+     - The floorplan check and the die width, height and area goals on the
+       derivative's final database (run ``l4-route-2``); release 2.0 from an
+       empty build folder is not yet run
+   * - D7
+     - The block's fault ``request_valid_no_reset`` was carried into the
+       derivative's faults. At four lanes ``request_take`` is tied to 1, so
+       the flop's old value never reaches its next state and the fault is no
+       defect there: no check can catch it, and the release fails on it.
+     - serious
+     - A formal proof that the patched four-lane RTL equals the clean one,
+       which fails at three lanes on the same patch. With it, the derivative
+       does not plant this fault (the block keeps it), and plants
+       ``rekey_state_no_reset``, a reset fault that is a defect at four
+       lanes, in its place.
+     - ``make reset-proof`` (run ``reset-proof-1``), and the faults check of
+       ``signoff/mie_l4.toml`` catching ``rekey_state_no_reset`` with the
+       four-state check at four lanes (run ``l4-route-2``)
 
 
 Later changes to the architecture get the same review, and their findings are

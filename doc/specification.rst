@@ -1098,57 +1098,65 @@ sectors per 1,000 cycles against a goal of at least 990.
 Outline
 ~~~~~~~
 
-The outline was fixed from the lane count trial's synthesis before the RTL
-was frozen, by the block's rule. The frozen RTL synthesizes to 56,766 cells,
-and the rule applied to it gives a core two rows taller.
+The outline follows from the frozen four-lane synthesis by the block's rule:
+standard cells, taps and macros over the whole core at 46%, aspect 1.4, the
+core height an even number of rows and the width whole sites, inside the
+block's margin of 0.540 um on each side.
 
 ======================================================= =====================
 item                                                    area (um2)
 ======================================================= =====================
 standard cells, 56,766 synthesized                      8,122.9
-taps, 4,190 in the fixed outline                        122.2
+taps, 4,190 on the first build's outline                122.2
 two ``fakeram_256x128`` and four ``fakeregfile_128x64`` 3,932.5
 total                                                   12,177.6
 core at 46%, 12,177.6 / 0.46                            26,473
 core height at aspect 1.4, sqrt(26,473 / 1.4)           137.51 um, 509.3 rows
 ======================================================= =====================
 
-================================= ========================== ==========================
-item                              fixed outline (the plan)   frozen synthesis, same rule
-================================= ========================== ==========================
-rows                              508                        510 (509.3 to the nearest even number)
-sites                             3,556                      3,570
-core                              192.024 x 137.160 um       192.780 x 137.700 um
-die                               193.104 x 138.240 um       193.860 x 138.780 um
-die area                          26,694.70 um2              26,903.89 um2
-starting utilization              46.24%                     45.88%
-================================= ========================== ==========================
+=================================== ==========================
+item                                value
+=================================== ==========================
+rows                                510 (509.3 to the nearest even number)
+sites                               3,570
+core                                192.780 x 137.700 um
+die                                 193.860 x 138.780 um
+die area                            26,903.89 um2
+starting utilization                45.88% (4,234 taps in this outline, 12,178.9 um2)
+=================================== ==========================
 
-The block's own outline rounded 489.4 rows to 490 by the same rule. The flow
-builds the fixed outline, whose starting utilization is within the floorplan
-check's 1% of 46%, and the die area goal is listed as open with both
-derivations. The margin is the block's 0.540 um on each side.
+The block's own outline rounded 489.4 rows to 490 by the same rule. The
+derivative's first build took 508 rows of 3,556 sites (193.104 x 138.240 um)
+from the lane count trial's synthesis, before the RTL was frozen; it was laid
+out again in this outline (design review, finding D6).
 
-Data flows west to east as in the block. The width is budgeted as follows, from
-the floorplan of the derivative's flow.
+Data flows west to east as in the block. The floorplan stage derives the
+macro positions from the outline and the block's channel widths, from the east
+edge westward: the register file band of 9.6 um, the counter pair across its
+14 um channel, 3 um, then the two accumulator columns with a 10 um loop
+channel west of each; the rest of the width, west of the western loop channel,
+is the multipliers'. Macros stand on multiples of 2.16 um in y (the row height
+and the M4 pitch), centred on the mid-height line.
 
 ============== ==================================================================
 x (um)         contents
 ============== ==================================================================
-0 to 96        L2 request register on the west edge, then four multiplier bands
-               of 34.56 um, lane i in the i-th from the south, level with word i
+0 to 97.1      L2 request register on the west edge, then four multiplier bands
+               of 34.695 um, lane i in the i-th from the south, level with word i
                of ``l2_req_data``, whose pins lie in the same band of the west
                edge. The key power flops of each lane lie in its band.
-96 to 133      accumulator macros in two columns of two at x = 106.3 and
-               124.7 um, pins west, each column with a 10 um channel west of it
-               for its loop registers and slice columns
-136 to 183.5   counter cache, ``u_ctr_ram0`` mirrored at x = 136.0 um and
-               ``u_ctr_ram1`` at 166.8 um, across a 14 um channel
-183.5 to 193.1 register file and the east-edge pins
+97.1 to 133.8  accumulator macros in two columns of two at x = 107.082 and
+               125.442 um (y = 32.40 to 66.00 and 71.28 to 104.88 um), pins
+               west, each column with a 10 um channel west of it for its loop
+               registers and slice columns
+136.8 to 184.2 counter cache, ``u_ctr_ram0`` mirrored at x = 136.782 um and
+               ``u_ctr_ram1`` at 167.508 um (y = 28.08 to 112.08 um), across a
+               14 um channel
+184.2 to 193.9 register file and the east-edge pins
 ============== ==================================================================
 
-The keep-out is 18 x 18 um at the northeast corner (x = 175.1 to 193.1,
-y = 120.2 to 138.2 um), and the counter macros end 8.2 um below it. The pin
+The keep-out is 18 x 18 um at the northeast corner (x = 175.86 to 193.86,
+y = 120.78 to 138.78 um), and the counter macros end 8.7 um below it. The pin
 edges are the block's, with the cipher pins west of the keep-out and the east
 pins below it.
 

@@ -78,8 +78,9 @@ figure = "bench_lanes"
 min = 4
 max = 4
 
-# outline fixed with the frozen RTL: 193.104 x 138.240 um, aspect 1.4 of the core at 46% starting utilization
+# outline from the frozen four-lane synthesis: 193.860 x 138.780 um, a core of 510 rows of 3,570 sites,
+# aspect 1.4 at 46% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 26694.0
-max = 26695.4
+min = 26903.2
+max = 26904.6

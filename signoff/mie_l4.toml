@@ -13,16 +13,17 @@ synth = "build/mie_l4/synth/mie.v"
 odb = "build/mie_l4/$layout.odb"
 gds = "build/mie_l4/$layout.gds"
 
-# outline fixed with the frozen RTL, from the lane count trial's synthesis
+# outline fixed with the frozen RTL, from the frozen four-lane synthesis:
+# 510 rows of 3,570 sites inside the block's margin
 [[goal]]
 figure = "die_width_um"
-min = 193.103
-max = 193.105
+min = 193.859
+max = 193.861
 
 [[goal]]
 figure = "die_height_um"
-min = 138.239
-max = 138.241
+min = 138.779
+max = 138.781
 
 # faults of the project's own checks, planted in the derivative's placed
 # database or in the RTL of a copy
@@ -54,11 +55,18 @@ needs = ["build/mie_l4/place/place.odb"]
 command = "env MIE_ODB=build/mie_l4/place/place.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_vt.tcl"
 says = "check_vt: FAIL, SLVT is"
 
+# The block's fault request_valid_no_reset is not planted here: at four lanes
+# request_take is tied to 1 and a cold reset also closes l2_req_ready, so the
+# request valid flop's next state is the same with or without its reset, and
+# make reset-proof proves the patched four-lane RTL equal to the clean one
+# (formal/). In its place, a reset fault that is a defect at four lanes: the
+# rekey register keeps its old mask through a cold reset, which the
+# four-state check at four lanes sees in STATUS.
 [[fault]]
-name = "request_valid_no_reset"
-patch = "tests/faults/request_valid_no_reset.patch"
+name = "rekey_state_no_reset"
+patch = "tests/faults/rekey_state_no_reset.patch"
 command = "make l4-xcheck"
-says = "XCHECK FAIL l2_req_ready unknown"
+says = "XCHECK FAIL STATUS read as 0000000000000000000000000000x001"
 
 [[fault]]
 name = "key_power_moved"

@@ -7,11 +7,11 @@ override export VERILOG_DEFINES := -DMIE_LANES=4
 L4_DESIGN := design_l4.json
 
 # outline
-# Fixed with the frozen RTL from the lane count trial's synthesis, by the
-# block's rule: standard cells, taps and macros at 46% of the core, aspect
-# 1.4, the core height an even number of rows (508) and the width whole
-# sites (3,556), inside the block's margin of 0.540 um. The derivation is in
-# the specification's section on the four-lane derivative.
-override export DIE_AREA := 0 0 193.104 138.240
-override export CORE_AREA := 0.540 0.540 192.564 137.700
-override export FROZEN_UTILIZATION := 46.24
+# Fixed with the frozen RTL by the block's rule, from the frozen four-lane
+# synthesis: standard cells, taps and macros at 46% of the core, aspect 1.4,
+# the core height an even number of rows (510) and the width whole sites
+# (3,570), inside the block's margin of 0.540 um. The derivation is in the
+# specification's section on the four-lane derivative.
+override export DIE_AREA := 0 0 193.860 138.780
+override export CORE_AREA := 0.540 0.540 193.320 138.240
+override export FROZEN_UTILIZATION := 45.88

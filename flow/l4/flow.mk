@@ -10,6 +10,8 @@
 # the block's, except the derivative's own:
 #   pins.tcl           pin sides as the block's, with each data word's pins in
 #                      the band of its lane
+#   pdn.tcl            the block's supply grid with its M5 straps moved to
+#                      reach the accumulator SRAMs' pins in this outline
 #   scan_stitch.tcl    after global placement: the block's scan stitch, then
 #                      each switching port's cell at its pin
 #   scan_restitch.tcl  in the clock tree stage, after the macro clock buffers:
@@ -34,7 +36,7 @@ include flow/l4/routing.mk
 # stage inputs: the block's, with the derivative's files
 override SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(L4_FILES) constraints/mie_func.sdc
 override FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/mie.v flow/config.mk $(L4_FILES) \
-	$(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(L4_SCRIPTS)/pins.tcl
+	$(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(addprefix $(L4_SCRIPTS)/,pins.tcl pdn.tcl)
 override PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl boundary.tcl) \
 	$(addprefix $(L4_SCRIPTS)/,pins.tcl scan_stitch.tcl)
