@@ -316,9 +316,10 @@ lanes were found sound.
      - The die-area goal is 26,903.2 to 26,904.6 um2 for 193.860 x
        138.780 um, and the derivative is laid out again in that outline,
        its macro positions, keep-out and word pin bands derived from it.
-     - The floorplan check and the die width, height and area goals on the
-       derivative's final database (run ``l4-route-2``); release 2.0 from an
-       empty build folder is not yet run
+     - The floorplan check on the derivative's placed database in the new
+       outline (run ``l4-route-2``). Open: that run's ECO stage stopped, so
+       the die goals on a final database and release 2.0 from an empty
+       build folder are not yet run
    * - D7
      - The block's fault ``request_valid_no_reset`` was carried into the
        derivative's faults. At four lanes ``request_take`` is tied to 1, so
@@ -330,9 +331,9 @@ lanes were found sound.
        does not plant this fault (the block keeps it), and plants
        ``rekey_state_no_reset``, a reset fault that is a defect at four
        lanes, in its place.
-     - ``make reset-proof`` (run ``reset-proof-1``), and the faults check of
-       ``signoff/mie_l4.toml`` catching ``rekey_state_no_reset`` with the
-       four-state check at four lanes (run ``l4-route-2``)
+     - ``make reset-proof`` (run ``reset-proof-1``), and ``make l4-xcheck``
+       failing on a copy with ``rekey_state_no_reset`` (same record). Open:
+       the sign-off faults check with the new fault set is not yet run
 
 
 Later changes to the architecture get the same review, and their findings are

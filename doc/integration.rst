@@ -325,9 +325,14 @@ The four-lane derivative, level ``mie_l4``, is the block's RTL with
 modes, SDC, resets, scan plan, keep-out size and supply grid are the
 block's, and everything above holds for it except what this section gives.
 It is described in the MADELEINE-MIE Specification, section Four-lane
-derivative. Every figure here is from run ``release-3`` (release 2.0,
-commit 845e0a2, built from an empty build folder), whose final database is
-the drc stage's, ``build/mie_l4/drc/drc.odb``.
+derivative. Every figure here is from run ``release-3`` (commit 845e0a2,
+built from an empty build folder), whose final database is the drc stage's,
+``build/mie_l4/drc/drc.odb``, in the derivative's first outline, 193.104 x
+138.240 um. The derivative is being laid out again in the outline of the
+specification's rule, 193.860 x 138.780 um, with the keep-out from
+(175.860, 120.780) to (193.860, 138.780) um and each data word's pins in a
+band of 34.695 um; that layout has no final database yet, so the pin
+positions, clock figures and views below are release-3's and will change.
 
 Differences from release 1.1 that an integrator sees:
 

@@ -1209,9 +1209,18 @@ Power
 
 Four lanes at full rate switch about a third more logic than three lanes at
 750 sectors per 1,000 cycles, while the macros keep their full-rate powers.
-The grid is the block's. It was checked before routing with the IR trial on
-the placed database, each instance at four thirds of its power in the block's
-sign-off (98.9 mW in all), against the limit of 2% on each rail.
+The grid is the block's, with one change: its M5 straps stand 0.72 um (15 M5
+tracks) further east, the first VSS strap's west edge at 1.50 um from the
+die's origin. The macros' supply pins are M4 bars 8.264 um long, reached by a
+VSS and VDD pair of M5 straps every 5.4 um. The floorplan places the macros
+from the east edge, so in this outline they stand 0.756 um further east of the
+core's origin than in the block, and with the block's strap positions the
+eastern accumulator column had one strap of each net over its pins instead of
+two. The grid is checked before routing with the IR trial on the placed
+database, each instance at four thirds of its power in the block's sign-off
+(98.9 mW in all), against the limit of 2% on each rail: 2.26% on VDD and
+2.06% on VSS with the block's strap positions, 1.48% and 1.52% with the moved
+straps (the same placement, ``scripts/ir_trial.tcl`` with the grid rebuilt).
 
 
 Background references

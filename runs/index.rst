@@ -387,3 +387,19 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 9,546.1 (standard cells, sign-off)
+   * - ``l4-route-2`` (four-lane derivative, new outline, block's strap positions)
+     - to global route; IR trial 2.26/2.06%, over 2%; stopped in detailed routing
+     - +0.30 (global route)
+     -
+     - +10.00 (global route)
+     - 0
+     -
+     - 12,854 (design area, placement)
+   * - ``l4-route-2`` (four-lane derivative, new outline)
+     - to the final stage, IR trial 1.48/1.52%; ECO stage stopped on RSZ-0074
+     - -20.75 (final)
+     -
+     - -6.86 (final)
+     - 0
+     - 12 router violations
+     - 12,855 (design area, placement)

@@ -2,7 +2,8 @@ reset-proof-1: the fault request_valid_no_reset, proven equivalent at four lanes
 =================================================================================
 
 ``make reset-proof`` (``formal/formal.mk``, ``formal/reset_equiv.sh``), run
-outside CI on the RTL of the commit that added ``formal/``, Yosys 0.69, one
+outside CI at commit ee558c5 (the RTL is release 1.1's but for the lane
+count define's default), Yosys 0.69, one
 thread for each lane count, both side by side. It settles finding D7 of the
 design review.
 

@@ -57,7 +57,7 @@ clone of commit 845e0a2 (run release-3, `runs/release-3.rst`), whose
 release run gave SIGNOFF FAIL on one fault (section Release 2.0). Every
 figure that rests on the SRAMs' typical-only views is an estimate.
 
-| target | required | release 1.1 (`mie`, run release-2) | release 2.0 (`mie_l4`, run release-3) | from |
+| target | required | release 1.1 (`mie`, run release-2) | four-lane derivative (`mie_l4`): run release-3 in the first outline, run l4-route-2 where named | from |
 |---|---|---|---|---|
 | clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | +7.86 ps at SS, +119.74 ps at TT, +175.58 ps at FF in func; met in shift | `signoff run` |
 | hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | +5.13 ps at FF, +10.30 ps at TT, +5.32 ps at SS, in both modes | `signoff run` |
@@ -65,7 +65,7 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | the same SDC; the sign-off timing groups pass on it | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | both timed at SS, TT and FF on the routed database | `signoff run` |
 | full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the final netlist | 8 chains; a shift through every chain passes on the final netlist (2,502 shift cycles) | `make scan-shift` |
-| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | 193.104 x 138.240 um (26,694.70 um2), 46.24%, frozen; the rule gives 510 rows of 3,570 sites (listed open) | `make check-floorplan`, sign-off goals |
+| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | l4-route-2: 193.860 x 138.780 um (26,903.89 um2), 1.397, 45.88%, frozen, floorplan check passes on the placed database; release-3 was 193.104 x 138.240 um, two rows short of the rule | `make check-floorplan`, sign-off goals |
 | keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or signal wire in it on the placed and on the final database | floorplan check passes on the final database | floorplan check |
 | pin edges, macro orientation, layers M2 to M7 | as planned | all pass on the placed and on the final database, no signal wire below M2 or above M7 | floorplan check passes on the final database; lane bands pass (`scripts/check_lanes.tcl`) | floorplan check |
 | SLVT share | at most 32% | 0.09% of the final database's cells | 0.07% of the final database's cells | `scripts/check_vt.tcl` |
@@ -79,7 +79,7 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | skew 82.4 ps at SS, clock slew 57.7 ps at most (limit 60 ps); port-register skew of clk_core 42.5 ps at SS against 44.45 ps | `signoff run`, `make clock-report` |
 | port buffers | every port | every port meets a buffer | every port meets a buffer | `signoff run` |
 | utilization | as sign-off counts it | 52.05% of the core on the boundary database | 51.64% of the core on the final database | `signoff run` |
-| faults of the project's checks and the bench | each caught | 8 of 8 | 8 of 9: `request_valid_no_reset` not caught, equivalent at four lanes (listed open) | `signoff run` |
+| faults of the project's checks and the bench | each caught | 8 of 8 | release-3: 8 of 9, `request_valid_no_reset` not caught; it is proven equivalent at four lanes (reset-proof-1) and replaced by `rekey_state_no_reset`, caught by `make l4-xcheck` on a patched copy; the faults check has not run on the new set | `signoff run` |
 | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | all built by `make l4-views` in release-3; 1.11 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
 | boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | farthest 6.3 um; `clk_core` drives its entry buffer 1.1 um away | `make check-pins` |
 | boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | no boundary ECO: the boundary is built in from placement on | `signoff run` (frozen) |
@@ -126,36 +126,35 @@ views (Status).
 
 ## Release 2.0
 
-Release 2.0 is the four-lane derivative at commit 845e0a2, recorded in
-`runs/release-3.rst`. In a clean clone of it, beside the locked files, with
-an empty HOME and `build/` linked to an empty folder:
+Release 2.0 is not signed off. Its first attempt, run release-3 at commit
+845e0a2 (`runs/release-3.rst`), built the derivative from an empty build
+folder in the first outline, 193.104 x 138.240 um. In a clean clone beside
+the locked files, with an empty HOME and `build/` linked to an empty folder:
 
 | step | verdict | time |
 |---|---|---|
 | `make l4-signoff` | every stage of the derivative built from empty to its final database (the drc stage's), its views and clock report; floorplan, lane band, slice, Vt, scan shift and pin net checks on the final database, the views check at SS and FF (0 failures at 5 ps, largest 1.11 and 0.66 ps) and the four-state check at four lanes passed; `signoff run signoff/mie_l4.toml`: SIGNOFF OPEN, 29 passed, faults open on its one listed fault | 13,464 s |
 | `signoff run signoff/mie_l4.toml --release` | SIGNOFF FAIL, release bars applied, 29 passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels), lock 3 of 3, goals 9 of 9, record 17 of 17, faults 8 of 9 | 1,152 s |
 
-Release 2.0 is not signed off. Its misses:
+Its causes, both faults of the plan (design review, findings D6 and D7),
+and what answers them:
 
-- faults 8 of 9: `request_valid_no_reset`, the block's fault of the request
-  register's valid flop without reset, is not caught at four lanes. The
-  four-lane branch ties `request_take` to 1, so the flop's next state is
-  `accepted` alone and its old value never reaches the design; a probe of
-  the four-state bench showed the faulty flop 0 from the first clock of the
-  reset. The fault is equivalent at four lanes, so no test at the ports can
-  catch it; it stays listed in `signoff/pending`, which a release does not
-  accept.
-- `signoff/pending` also lists the die area goal, which passes as locked
-  (26,695 um2) while the block's rule gives 510 rows of 3,570 sites
-  (193.860 x 138.780 um), a misstatement of the limit against the
-  requirements' rule.
+- The fault `request_valid_no_reset`, carried over from the block, was not
+  caught at four lanes. `make reset-proof` now proves the patched four-lane
+  RTL equal to the clean one and fails on the same patch at three lanes
+  (`runs/reset-proof-1.rst`), so the derivative plants
+  `rekey_state_no_reset` in its place; the block keeps it.
+- The outline was fixed from the lane count trial's synthesis, two rows
+  short of what the block's rule gives on the frozen four-lane synthesis.
+  The locked die-area goal is now 26,903.2 to 26,904.6 um2, and the
+  derivative is laid out again in 193.860 x 138.780 um (run l4-route-2).
 
-Figures: setup +7.86 ps at SS, hold +5.13 ps at FF, 61,339 cells
-(9,546.1 um2), 75.04 mW, IR drop 1.21%, 1,000 sectors per 1,000 cycles at 4
-lanes. The figures, netlist, abstract and Liberty models equal run
-l4-route-1's. In the same clone release 1.1's synthesis netlist is byte for
-byte release-2's (sha256 542640bb...326adf), and the diff against 8038686
-over its stage and configuration inputs is the define's default alone.
+Release 2.0 is to be built again from an empty folder at a commit with both
+changes and signed off with `--release` (run release-4, not yet run).
+In this tree release 1.1's synthesis netlist is still byte for byte
+release-2's (sha256 542640bb...326adf, synthesized again into an empty
+folder), and the diff against 8038686 over its stage and configuration
+inputs is the define's default alone.
 The derivative's integration notes are in `doc/integration.rst`, section
 Four-lane derivative (release 2.0).
 
@@ -164,77 +163,54 @@ Four-lane derivative (release 2.0).
 The four-lane derivative, level `mie_l4`, is the block's RTL built with
 four lanes, which take one sector each cycle. Its design file,
 `design_l4.json`, defines `MIE_LANES` as 4, and the RTL's default stays 3.
-It has its own outline (193.104 x 138.240 um), locked limits
+It has its own outline (193.860 x 138.780 um, 510 rows of 3,570 sites, by
+the block's rule on the frozen four-lane synthesis), locked limits
 (`signoff/mie_l4.limits.toml`) and configuration (`signoff/mie_l4.toml`),
 and it builds into `build/mie_l4/` through `make l4-TARGET`
 (`flow/l4/flow.mk`). That file runs the block's stage rules and scripts
 with the derivative's build folder, outline and script folder. The
 derivative's own steps are the data word pins in their lanes' bands, the
-port cells at their pins after global placement, the `clk_core` entry
-buffer inside the clock tree stage once the six macro clock pins have their
-own buffers, a route stage that stops after four passes, and a drc stage
-after the ECO stage for router markers that the ECO stage leaves. Its final
-database is the drc stage's. The specification's section Four-lane
-derivative gives the outline, the width budget and the slicing table, and
-the design review's table names findings D1 to D5 with the runs that
-cover them.
+supply grid with its M5 straps moved to reach the accumulator SRAMs' pins
+in this outline, the port cells at their pins after global placement, the
+`clk_core` entry buffer inside the clock tree stage once the six macro
+clock pins have their own buffers, a route stage that stops after four
+passes, and a drc stage after the ECO stage for router markers that the ECO
+stage leaves. Its final database is the drc stage's. The specification's
+section Four-lane derivative gives the outline, the width budget and the
+slicing table, and the design review's table names findings D1 to D7 with
+the runs that cover them.
 
 Release 1.1 is unchanged beside it: the diff against 8038686 of every input
 of its stages and configurations is the define's default alone, its
-synthesis netlist is byte for byte release-2's, and its two configurations
-judge the same items after the shared settings moved to
-`signoff/mie_shared.toml` (`runs/l4-release-inputs.rst`).
+synthesis netlist is byte for byte release-2's (synthesized again into an
+empty folder from this tree), and its two configurations judge the same
+items after the shared settings moved to `signoff/mie_shared.toml`
+(`runs/l4-release-inputs.rst`).
 
-Figures of the derivative's build at commit e9d6837 (runs l4-place-1 and
-l4-route-1; figures marked sign-off are from `signoff run
-signoff/mie_l4.toml --record` on its final database):
+The derivative in the new outline, run l4-route-2 at commit ee558c5
+(`runs/l4-route-2.rst`), through detailed routing:
 
-| figure | four-lane derivative |
-|---|---|
-| sustained rate, lanes | 1,000 sectors per 1,000 cycles, 4 lanes (goal at least 990) |
-| synthesized cells | 56,766 (8,122.9 um2) |
-| outline | 193.104 x 138.240 um, 46.24% at floorplan |
-| placed setup at SS | +29.46 ps, with ideal clocks |
-| IR trial, placed | 1.50% VDD, 1.51% VSS at 98.9 mW |
-| setup at SS (sign-off) | +7.86 ps (worst at `u_ctr_cache.miss_state[1]`) |
-| hold (sign-off) | +5.13 ps |
-| cells, area (sign-off) | 61,339 placed, 9,546.1 um2, 51.64% |
-| power (sign-off, workload) | 75.04 mW |
-| static IR drop (sign-off) | 1.21% |
-| clock skew, clk_core at SS | 82.4 ps (insertion 292.9 to 375.4 ps) |
-| farthest pin reach | 6.3 um (`l2_req_addr[3]`), bound 20 um |
-| views check | largest difference 1.11 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps |
-| sign-off | SIGNOFF OPEN, 28 passed, faults open (one listed fault) |
+| figure | four-lane derivative, run l4-route-2 | first outline, run release-3 |
+|---|---|---|
+| sustained rate, lanes | 1,000 sectors per 1,000 cycles, 4 lanes (bench) | the same |
+| synthesized cells | 56,766 (8,122.9 um2), the same netlist | 56,766 |
+| outline | 193.860 x 138.780 um, 45.88% at floorplan | 193.104 x 138.240 um, 46.24% |
+| placed setup at SS | +71.06 ps, with ideal clocks | +29.46 ps |
+| IR trial, placed, 98.9 mW | 1.48% VDD, 1.52% VSS (2.26% and 2.06% with the block's M5 strap positions) | 1.50%, 1.51% |
+| project checks, placed | all pass (floorplan, lane bands, slices, Vt, scan shift, pin nets) | all pass |
+| clock tree | six macro clock buffers, then the entry buffer; port registers within 22.5 ps of the mean at SS | the same order; 28.5 ps |
+| global route | no overflow; +0.40 ps setup at SS, +9.94 ps hold at FF | no overflow |
+| detailed route | 12 router violations after pass 4, 3,895 s | 39, 5,098 s |
+| final stage | setup -20.75 ps at SS (17 endpoints), 61,278 cells | -4.14 ps |
+| ECO stage | stopped on RSZ-0074 in its setup repair (open) | +7.86 ps setup, +5.13 ps hold at sign-off |
 
-Stage times at four threads, 14 for routing: synthesis 120 s, floorplan
-54 s, placement 852 s, clock tree 30 s and its repair 936 s, global route
-149 s, detailed route 5,098 s, final 94 s, ECO setup 2,232 s and hold 572
-s, drc 915 s.
+Stage times of l4-route-2 at four threads, 14 for routing: synthesis 102 s,
+floorplan 69 s, placement 940 s, clock tree 37 s and its repair 1,170 s,
+global route 146 s, detailed route 3,895 s, final 94 s.
 
-Closed for the derivative: function at four lanes (bench, coverage and
-mutants), the outline as locked, placement with every pin within 20 um of
-its cells, the lane bands, the IR trial before routing, the clock tree with
-the six macro clock buffers ahead of the entry buffer, routing, the ECO
-stage, the drc stage, the views and every project check on the final
-database, and sign-off on it with every check passing but one fault (runs
-l4-place-1 and l4-route-1). Open for the derivative, each in
-`signoff/pending`:
-
-- The die area goal: the block's rule applied to the frozen synthesis gives
-  510 rows of 3,570 sites (193.860 x 138.780 um) where the locked goal and
-  the flow keep 508 of 3,556 (193.104 x 138.240 um), fixed from the lane
-  count trial. The goal passes as locked.
-- The fault `request_valid_no_reset`, taken over from the block, is not
-  caught at four lanes: the four-state check passes on it, because the
-  four-lane branch ties `request_take` to 1 and the flop's old value never
-  reaches its next state, so the fault is equivalent there (shown by a
-  probe that printed the flop at every reset cycle). The four-lane
-  branch's own fault is caught.
-- Release 2.0 was rebuilt from an empty folder and its `--release` run
-  gave SIGNOFF FAIL on the fault above (section Release 2.0,
-  `runs/release-3.rst`).
-- Hold is +5.13 ps, at the ECO stage's 5 ps margin, and the two clocks'
-  means differ by 9.1 ps at FF.
+The fault `request_valid_no_reset` is proven equivalent at four lanes by
+`make reset-proof` (run reset-proof-1), which fails on it at three lanes,
+so the derivative plants `rekey_state_no_reset` in its place (finding D7).
 
 ## Building and testing
 
@@ -269,6 +245,10 @@ share `signoff/mie_block.toml`. From an empty build folder `make signoff` took
 3 h 28 min (release-2): about two hours of stages to the ECO stage,
 25 minutes of boundary ECO, and each sign-off run about 20 to 25 minutes. Other
 targets: `make model` (Murphi models, outside CI, about 3 minutes), `make
+reset-proof` (outside CI, about 45 minutes: Yosys's equivalence flow on the
+RTL with `tests/faults/request_valid_no_reset.patch` against the clean RTL,
+which must prove them equal at four lanes and fail on the request valid
+flop at three; `formal/`), `make
 synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make
 final`, `make eco`, `make report` (the ECO stage's timing, one corner a
 session), `make boundary`, `make boundary-report`, `make check-pins` (each
@@ -325,13 +305,18 @@ database too:
 | rekey mask bit of sector 0 never cleared | `tests/faults/rekey_mask_stuck.patch` | bench |
 | release 1.0's database in place of the boundary ECO's | `cp` of `build/mie/eco/eco.odb` | `make check-pins-as-built` (58 pins beyond 20 um) |
 
-`signoff/mie_l4.toml` plants its own seven in `build/mie_l4/`: the five
-above with `FAULT_BUILD=build/mie_l4` and the derivative's targets (`make
-l4-scan-shift`, `make l4-xcheck`, `make l4-check-floorplan-as-built`), a
-lane's key power flops moved out of its band (`tests/faults/l4_key_power_moved.tcl`,
-caught by `scripts/check_lanes.tcl`), and the four-lane branch's
-`gear_busy` left undriven (`tests/faults/four_lane_gear_busy_undriven.patch`),
-which only the four-state check at four lanes catches.
+`signoff/mie_l4.toml` plants its own seven in `build/mie_l4/`: four of the
+five above with `FAULT_BUILD=build/mie_l4` and the derivative's targets
+(`make l4-scan-shift`, `make l4-check-floorplan-as-built`), a lane's key
+power flops moved out of its band (`tests/faults/l4_key_power_moved.tcl`,
+caught by `scripts/check_lanes.tcl`), the four-lane branch's `gear_busy`
+left undriven (`tests/faults/four_lane_gear_busy_undriven.patch`), which
+only the four-state check at four lanes catches, and the rekey register's
+mask and active flag without their cold reset
+(`tests/faults/rekey_state_no_reset.patch`, caught by `make l4-xcheck`,
+which reads `STATUS` with `rekey_open` unknown). It does not plant
+`request_valid_no_reset`: at four lanes that patch leaves the design
+unchanged, which `make reset-proof` proves (`runs/reset-proof-1.rst`).
 
 The derivative's targets are `make l4-synth`, `l4-floorplan`, `l4-place`,
 `l4-cts`, `l4-route`, `l4-final`, `l4-eco`, `l4-drc`, `l4-views`,
@@ -361,6 +346,7 @@ and Python 3 with pytest.
 | `model/` | the bit-exact Python reference model; `tests/cases/` its known-answer files |
 | `tests/faults/` | the sign-off faults: RTL patches and scripts that damage a copied database |
 | `protocol/` | the Murphi models of the counter cache protocol and pipelines |
+| `formal/` | the equivalence proof of a fault patch against the clean RTL (`make reset-proof`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the team's OpenROAD stages; `flow/l4/` the four-lane derivative's settings, its own scripts and links to the block's |
 | `scripts/` | the project's own checks and the layout picture |
@@ -371,13 +357,16 @@ and Python 3 with pytest.
 ## Status
 
 Two levels are built from this repository. Release 1.1 (level `mie`,
-commit 8038686) is signed off; release 2.0 (level `mie_l4`, commit
-845e0a2) is built and checked from an empty folder but not signed off,
-with one fault open. The first part below describes release 1.1, with
-figures from runs rebuild-2, boundary-3 and release-2; the commits after it
-add the four-lane derivative and leave release 1.1's stage inputs unchanged
-but for the lane count define's default (`runs/l4-release-inputs.rst`).
-The second part describes the derivative, with figures from run release-3.
+commit 8038686) is signed off. Release 2.0 (level `mie_l4`) is not: its
+first build from an empty folder (run release-3, commit 845e0a2, in the
+first outline) failed `--release` on one fault, and its build in the outline
+of the rule (run l4-route-2, commit ee558c5) stopped in the ECO stage. The
+first part below describes release 1.1, with figures from runs rebuild-2,
+boundary-3 and release-2; the commits after it add the four-lane derivative
+and leave release 1.1's stage inputs unchanged but for the lane count
+define's default (`runs/l4-release-inputs.rst`). The second part describes
+the derivative, with figures from runs l4-route-2, reset-proof-1 and
+release-3, each named.
 
 ### Release 1.1 (`mie`)
 
@@ -441,35 +430,50 @@ so no flat timing across a hierarchy is needed.
 
 ### Release 2.0, four-lane derivative (`mie_l4`)
 
-Closed: function at four lanes (bench, coverage and mutants), the outline
-as locked, the floorplan with every pin within 20 um of its cells from
-placement on (farthest 6.3 um), the lane bands, the IR trial before
-routing (1.50% and 1.51% at four thirds of the block's power), the clock
-tree with the six macro clock buffers ahead of the `clk_core` entry buffer,
-routing with no router marker, timing in both modes at every corner
-(+7.86 ps setup at SS, +5.13 ps hold at FF), the hand-off views with the
-views check at 5 ps (largest 1.11 ps at SS and 0.66 ps at FF), every
-project check on the final database, the integration notes
-(`doc/integration.rst`, section Four-lane derivative (release 2.0)), and a
-rebuild from an empty folder by one command, `make l4-signoff`, whose
-figures equal run l4-route-1's (run release-3).
+Closed: function at four lanes (bench, coverage and mutants); the outline of
+the rule, 193.860 x 138.780 um, in the flow, the floorplan check and the
+die goals, with the locked die-area goal; placement in it with every
+project check passing, setup +71.06 ps at SS with ideal clocks and the IR
+trial at 1.48% and 1.52% after the supply grid's M5 straps were moved
+(run l4-route-2); the clock tree with the six macro clock buffers ahead of
+the `clk_core` entry buffer; global routing with no overflow; the
+equivalence proof of `request_valid_no_reset` at four lanes, failing at
+three (run reset-proof-1), and the fault `rekey_state_no_reset` planted in
+its place. In the first outline, release-3 built every stage from an empty
+folder by `make l4-signoff` with every project check, the views check and
+the integration notes (`doc/integration.rst`, section Four-lane derivative
+(release 2.0)), at +7.86 ps setup and +5.13 ps hold.
 
 Open:
 
-- `signoff run signoff/mie_l4.toml --release` gives SIGNOFF FAIL on one
-  fault, `request_valid_no_reset`, which is equivalent at four lanes and
-  listed in `signoff/pending` (section Release 2.0).
-- The die area limit does not follow the requirements' rule (510 rows of
-  3,570 sites by the rule, 508 of 3,556 locked), listed in
-  `signoff/pending`.
-- Hold at FF is +5.13 ps, at the ECO stage's 5 ps margin, and the two
-  clocks' means differ by 9.1 ps at FF (1.9 ps at SS).
-- The sign-off power, 75.04 mW, is on the bench's workload, which does not
-  hold the lanes busy at full rate throughout; the full-rate figure, about
-  99 mW, is an estimate from the IR trial's scaling.
+- The ECO stage on the new outline's routed database stops in its setup
+  repair with RSZ-0074 (OpenROAD could not build the global route tree of
+  `net7338`, 34 loads in the western accumulator column's loop channel).
+  A full global route, the global route stage's layer adjustments and a
+  rerouted net each left it unchanged; the cause is not found. Setup at
+  SS is -20.75 ps on the final stage's extraction, so no final database,
+  views or sign-off exist in the new outline (`runs/l4-route-2.rst`).
+- On that routed database the two clocks' mean register arrivals differ
+  by 17.0 ps at SS and 19.6 ps at FF (1.9 and 9.1 ps in release-3).
+- Release 2.0 is not signed off: release-4, from an empty folder at a
+  commit that closes the above, is not yet run. `signoff/pending` lists the
+  die area, since the final database in the build is still release-3's in
+  the first outline.
+- The integration notes' derivative section still gives release-3's pin
+  positions and figures in the first outline.
+- At three lanes the block's fault `request_valid_no_reset` differs from
+  the clean RTL only inside a cold reset: by two-valued reasoning the flop
+  clears on the second edge of the reset, and the four-state check catches
+  the fault through its pessimism on `request_valid & ~request_take`
+  (`runs/reset-proof-1.rst`). The proof's failure at three lanes shows a
+  difference in the flop's next state, not an output that differs after a
+  full reset.
+- The sign-off power of release-3, 75.04 mW, is on the bench's workload;
+  the full-rate figure, about 99 mW, is an estimate from the IR trial's
+  scaling.
 - As for the block, the SRAM views are typical only, the views check covers
   func mode at SS and FF only, and sign-off's DRC deck ran on 56 of the
-  die's 280 windows; 107 of 27,978 compare points of the RTL comparison
-  rest on 20,000 random cycles.
-- `make test` took 21 min 1 s at adb2400 (30 min 2 s at 68e6169), just
-  above the 20-minute aim, mostly the derivative's placement.
+  die's 280 windows in release-3; 107 of 27,978 compare points of the RTL
+  comparison rest on 20,000 random cycles.
+- `make test` took 21 min 1 s at adb2400, just above the 20-minute aim,
+  mostly the derivative's placement.
