@@ -163,8 +163,25 @@ same way:
 - the net's guides destroyed before it, so that the incremental router
   routes the net afresh.
 
-The cause is not found. No ECO, drc, views or sign-off stage ran on this
-run's database, so the derivative's final database in ``build/`` is still
+Two more scratch sessions narrowed it. From the route stage's database
+(before the final stage) the pass stopped the same way. From the global
+route stage's database, whose guides are the same but which has no detailed
+wires, the repair went through: three cells swapped Vt and setup came to
++12.86 ps at SS (that session was stopped before its full detailed
+routing). On the final database with only ``net7338``'s detailed wire
+destroyed before ``global_route -start_incremental``, the repair went
+through the same way (+12.86 ps, three Vt swaps)::
+
+    test: wire of net7338 destroyed
+    [INFO RSZ-0094] Found 17 endpoints with setup violations.
+        final |       0 |       3 |        0 |      0 |     0 |    +0.0% |   12.864 | ...
+    worst slack max 12.86
+
+So the incremental global router fails to build a route tree from this
+net's detailed wire (286 paths: 43 shapes on M2, 60 on M3, 16 on M4, 1 on
+M5, 143 vias; the net carries none of the router's 12 markers), not from its
+guides. Why that wire cannot be read back is not found. No ECO, drc, views
+or sign-off stage ran on this run's database, so the derivative's final database in ``build/`` is still
 release-3's, in the first outline.
 
 Release 1.1 beside it

@@ -227,8 +227,9 @@ function checks at four lanes (`make l4-function`), its four-state check
 (`make l4-xcheck`), and its synthesis and placement with the floorplan, lane
 band, slice, Vt, scan shift and pin net checks and its early sign-off. Its
 parts run four at a time, the derivative's placement first, since it is the
-longest. It took 21 min 1 s in a clean clone of adb2400 with an empty HOME
-and nothing else running, 30 min 2 s at 68e6169, and 28 min 41 s at 520705d beside the derivative's
+longest. It took 23 min 14 s in a clean clone of ee558c5 with an empty
+HOME beside one scratch OpenROAD session, 21 min 1 s at adb2400 with nothing
+else running, 30 min 2 s at 68e6169, and 28 min 41 s at 520705d beside the derivative's
 detailed routing. The derivative's placement takes about 1,240 s of that
 beside the other parts (852 s alone), so CI is above its 20-minute aim.
 Before the derivative joined it, it took 12 min 50 s at d35983e.
@@ -449,8 +450,10 @@ Open:
 - The ECO stage on the new outline's routed database stops in its setup
   repair with RSZ-0074 (OpenROAD could not build the global route tree of
   `net7338`, 34 loads in the western accumulator column's loop channel).
-  A full global route, the global route stage's layer adjustments and a
-  rerouted net each left it unchanged; the cause is not found. Setup at
+  Scratch sessions show that the incremental global router fails to read
+  back that net's detailed wire: with the wire destroyed first, or from the
+  global route database, the repair reaches +12.86 ps by three Vt swaps.
+  Why the wire cannot be read back is not found, and no stage yet handles it. Setup at
   SS is -20.75 ps on the final stage's extraction, so no final database,
   views or sign-off exist in the new outline (`runs/l4-route-2.rst`).
 - On that routed database the two clocks' mean register arrivals differ
@@ -475,5 +478,5 @@ Open:
   func mode at SS and FF only, and sign-off's DRC deck ran on 56 of the
   die's 280 windows in release-3; 107 of 27,978 compare points of the RTL
   comparison rest on 20,000 random cycles.
-- `make test` took 21 min 1 s at adb2400, just above the 20-minute aim,
-  mostly the derivative's placement.
+- `make test` took 23 min 14 s at ee558c5 (21 min 1 s at adb2400), above
+  the 20-minute aim, mostly the derivative's placement.
