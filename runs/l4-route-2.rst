@@ -177,6 +177,11 @@ through the same way (+12.86 ps, three Vt swaps)::
         final |       0 |       3 |        0 |      0 |     0 |    +0.0% |   12.864 | ...
     worst slack max 12.86
 
+That last session was taken on as a trial: its router calls routed
+``net7338`` again with the repaired nets and stood at 8 markers (two on
+``net7338``) after three calls, when it was stopped at the end of the
+session; its database is not used.
+
 So the incremental global router fails to build a route tree from this
 net's detailed wire (286 paths: 43 shapes on M2, 60 on M3, 16 on M4, 1 on
 M5, 143 vias; the net carries none of the router's 12 markers), not from its
