@@ -16,6 +16,9 @@
 #                      each switching port's cell at its pin
 #   scan_restitch.tcl  in the clock tree stage, after the macro clock buffers:
 #                      the clk_core entry buffer, then the block's restitch
+#   eco_retry.sh       the ECO stage's passes, each run again when it stops
+#                      on RSZ-0074, with the net it names unwired
+#                      (eco_unwire.tcl)
 # Each stage's input list names the derivative's files, so a change to them
 # reruns the stage. Run it as make -f flow/l4/flow.mk TARGET, or through the
 # l4-TARGET targets of the project's Makefile.
@@ -45,10 +48,16 @@ override CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk $(L4_FILES) con
 override ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl route.tcl)
 override ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
-	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
+	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl) $(addprefix $(L4_SCRIPTS)/,eco_retry.sh eco_unwire.tcl)
 
 include flow/flow.mk
 include flow/route.mk
+
+# The ECO stage's passes run through eco_retry.sh, which runs a pass again
+# when it stops on RSZ-0074 (reason in the script). The block's rule and
+# script are unchanged; only its OpenROAD command is wrapped, for this stage
+# alone (private: not for the stages it depends on).
+$(FLOW_DIR)/eco/eco.gds: private OPENROAD_RUN := bash $(L4_SCRIPTS)/eco_retry.sh $(OPENROAD_RUN)
 
 # Router markers and transitions over the limit that the ECO stage left,
 # cleared on its database. The derivative's final database is this stage's.
