@@ -332,8 +332,9 @@ lanes were found sound.
        ``rekey_state_no_reset``, a reset fault that is a defect at four
        lanes, in its place.
      - ``make reset-proof`` (run ``reset-proof-1``), and ``make l4-xcheck``
-       failing on a copy with ``rekey_state_no_reset`` (same record). Open:
-       the sign-off faults check with the new fault set is not yet run
+       failing on a copy with ``rekey_state_no_reset`` (same record); the
+       sign-off faults check with the new fault set, 9 of 9 caught, on the
+       placed database of run ``l4-route-2`` (recorded there)
 
 
 Later changes to the architecture get the same review, and their findings are

@@ -189,6 +189,59 @@ guides. Why that wire cannot be read back is not found. No ECO, drc, views
 or sign-off stage ran on this run's database, so the derivative's final database in ``build/`` is still
 release-3's, in the first outline.
 
+ECO stage at commit cf786ef
+---------------------------
+
+The derivative's ECO stage now runs each pass of the block's script through
+``flow/l4/scripts/eco_retry.sh``: when a pass stops on RSZ-0074, the net
+that the message names loses its detailed wire in a copy of the pass's
+source database (``eco_unwire.tcl``), and the pass runs again from that
+copy with the source's parasitics. The block's rule and script are
+unchanged. On this run's final database (``make l4-signoff``, session at
+four threads, 14 for the router), from ``build/mie_l4/eco/setup.log``::
+
+    eco: setup pass, worst slack -20.75 ps, margin 3 ps
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7366/Y' and net 'net7338' at grid (101175, 37905): found route to 1 pins, expected 34
+    eco_retry: setup pass stopped on RSZ-0074 at net net7338; its wire is taken off in .../eco/setup_unwired_0.odb
+    eco_unwire: wire of net7338 (35 pins) taken off
+    eco: setup pass, worst slack -20.75 ps, margin 3 ps
+        final |       0 |       3 |        0 |      0 |     0 |    +0.0% |   12.864 | ...
+    worst slack max 12.86
+    eco: 2 nets to route again
+    eco: 3 nets of the new cells' neighbors to route again
+    eco: the net of u_ctr_cache.compare_addr\[5\]$_DFF_P_/SE (net8700) loses its wires
+    eco: 8 router violations left, the router runs again
+    eco: 8 router violations left, the router runs again
+    eco: 8 router violations
+    eco setup: 2618.86 s
+
+The 8 markers left are 5 shorts (two of them on ``net7338``, by
+``bank_result[124]`` on M3 and ``_010135_`` on M4, in the loop channel at
+x = 103.7 to 104.9 um) and the 3 end-of-line keep-outs on ``_015524_`` at
+``u_finalize.g_entry[11].retry_bit`` that the route stage left; the
+derivative's drc stage is there to clear such markers. The 12.86 ps is the
+repair's own estimate: the session warned ``EST-0027 no estimated
+parasitics`` once the net had no wire, so the rerouted net's delay is known
+only from the next extraction.
+
+The hold pass began from the setup pass's database (hold -6.85 ps at FF,
+78 cells new or resized, 155 nets and 189 neighbour nets to route again)
+and was killed by the kernel's out-of-memory killer in the first pass of
+its router, at 24.3 GB, while a second detailed router (the route stage of
+run ``release-4``, 25.6 GB) ran beside it. It was not run again in this
+build: the machine holds one detailed router at a time, and run
+``release-4`` builds the same stages from the same inputs.
+
+Faults check with the new fault set
+-----------------------------------
+
+With ``rekey_state_no_reset`` planted in place of ``request_valid_no_reset``,
+``signoff run signoff/mie_l4.toml --only faults -j 2`` on this run's placed
+database (commit cf786ef) caught every fault::
+
+    PASS  faults       9 of 9 items passed, 434 s
+            note: the project is over 3 GB, so its copies lack 89 built files of over 1 MB; a fault's needs = [paths] adds some
+
 Release 1.1 beside it
 ---------------------
 
