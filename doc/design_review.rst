@@ -317,9 +317,10 @@ lanes were found sound.
        138.780 um, and the derivative is laid out again in that outline,
        its macro positions, keep-out and word pin bands derived from it.
      - The floorplan check on the derivative's placed database in the new
-       outline (run ``l4-route-2``). Open: that run's ECO stage stopped, so
-       the die goals on a final database and release 2.0 from an empty
-       build folder are not yet run
+       outline (run ``l4-route-2``), and release 2.0 built from an empty
+       build folder in that outline (run ``release-4``): the floorplan check
+       on the final database and the die-area, width and height goals of
+       ``signoff run --release`` pass (26,904 um2, 193.86 x 138.78 um)
    * - D7
      - The block's fault ``request_valid_no_reset`` was carried into the
        derivative's faults. At four lanes ``request_take`` is tied to 1, so

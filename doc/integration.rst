@@ -325,14 +325,12 @@ The four-lane derivative, level ``mie_l4``, is the block's RTL with
 modes, SDC, resets, scan plan, keep-out size and supply grid are the
 block's, and everything above holds for it except what this section gives.
 It is described in the MADELEINE-MIE Specification, section Four-lane
-derivative. Every figure here is from run ``release-3`` (commit 845e0a2,
-built from an empty build folder), whose final database is the drc stage's,
-``build/mie_l4/drc/drc.odb``, in the derivative's first outline, 193.104 x
-138.240 um. The derivative is being laid out again in the outline of the
-specification's rule, 193.860 x 138.780 um, with the keep-out from
-(175.860, 120.780) to (193.860, 138.780) um and each data word's pins in a
-band of 34.695 um; that layout has no final database yet, so the pin
-positions, clock figures and views below are release-3's and will change.
+derivative. Every figure here is from run ``release-4`` (commit cf786ef,
+built from an empty build folder and signed off with the release bars),
+whose final database is the drc stage's, ``build/mie_l4/drc/drc.odb``, in
+the outline of the specification's rule, 193.860 x 138.780 um. The
+derivative's first outline, 193.104 x 138.240 um (run ``release-3``), is
+not released.
 
 Differences from release 1.1 that an integrator sees:
 
@@ -341,16 +339,16 @@ item                       release 1.1 (``mie``)          release 2.0 (``mie_l4`
 ========================== ============================== ==============================
 lanes (``CONFIG``)         3                              4
 sustained rate             750 sectors per 1,000 cycles   1,000 sectors per 1,000 cycles
-die                        186.300 x 133.380 um           193.104 x 138.240 um
-core                       185.220 x 132.300 um           192.024 x 137.160 um
-keep-out (northeast)       (168.300, 115.380) to          (175.104, 120.240) to
-                           (186.300, 133.380)             (193.104, 138.240)
-``clk_core`` pin           east, 9.9 um above the corner  east, 21.5 um above the corner
+die                        186.300 x 133.380 um           193.860 x 138.780 um
+core                       185.220 x 132.300 um           192.780 x 137.700 um
+keep-out (northeast)       (168.300, 115.380) to          (175.860, 120.780) to
+                           (186.300, 133.380)             (193.860, 138.780)
+``clk_core`` pin           east, 9.9 um above the corner  east, 22.0 um above the corner
 ``VDD`` / ``VSS`` straps   25 / 26 on M9                  26 / 27 on M9
-cells (final)              55,025                         61,339
-power, bench workload      74.20 mW                       75.04 mW
-static IR drop             1.38% / 1.49%                  1.21% / 1.14%
-farthest pin reach         19.8 um                        6.3 um
+cells (final)              55,025                         61,356
+power, bench workload      74.20 mW                       75.28 mW
+static IR drop             1.38% / 1.49%                  1.19% / 1.14%
+farthest pin reach         19.8 um                        7.3 um
 boundary                   boundary ECO after routing     built in from placement on
 views folder               ``build/mie/views/``           ``build/mie_l4/views/``
 ========================== ============================== ==============================
@@ -362,106 +360,114 @@ count from ``CONFIG``; the key programming sequence is the same.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is 193.104 x 138.240 um with its origin at the lower left corner,
-and the core lies 0.540 um inside it on every side, 508 rows of 3,556 sites.
-The 18 x 18 um keep-out is at the new northeast corner, from (175.104,
-120.240) to (193.104, 138.240) um, open below M8 in the abstract as in the
-block (the views check of run ``release-3`` tests that). The pins sit at
+The die is 193.860 x 138.780 um with its origin at the lower left corner,
+and the core lies 0.540 um inside it on every side, 510 rows of 3,570
+sites. The 18 x 18 um keep-out is at the northeast corner, from (175.860,
+120.780) to (193.860, 138.780) um, open below M8 in the abstract as in the
+block (the views check of run ``release-4`` tests that). The pins sit at
 other positions than release 1.1's, so a top that reuses the block's pin
-plan must take the new positions from ``build/mie_l4/views/mie.lef``. From
-that abstract:
+plan must take the positions from ``build/mie_l4/views/mie.lef``. From that
+abstract (pin centres):
 
 =========== ========================================= ===== ==================================
 edge        ports                                     layer pin centres
 =========== ========================================= ===== ==================================
-west        483 ``l2_req_*``, ``l2_rsp_*``            M4    y 0.780 to 137.196 um
-north       259 ``cph_ctr_*``, ``cph_pad_*``          M5    x 21.900 to 174.060 um
-south       334 ``mdc_rd_*``, ``mdc_fill_*``,         M5    x 140.076 to 190.284 um
+west        483 ``l2_req_*``, ``l2_rsp_*``            M4    y 0.972 to 137.964 um
+north       259 ``cph_ctr_*``, ``cph_pad_*``          M5    x 0.780 to 174.828 um
+south       334 ``mdc_rd_*``, ``mdc_fill_*``,         M5    x 142.284 to 193.068 um
             ``mdc_wb_*``
-east        127: 106 ``s_axi_*``, ``clk_core``,       M4    y 0.780 to 119.148 um
+east        127: 106 ``s_axi_*``, ``clk_core``,       M4    y 0.780 to 119.724 um
             ``clk_cfg``, 2 resets, 17 scan pins
 =========== ========================================= ===== ==================================
 
 Each 64-bit word of ``l2_req_data`` has its pins in the band of the lane
-that multiplies it, since each lane lies at the height of its word:
+that multiplies it, a quarter of the die's height (34.695 um) each, since
+each lane lies at the height of its word:
 
 ====== ======================= ===========================
 word   lane band (y, um)       ``l2_req_data`` pins (y, um)
 ====== ======================= ===========================
-0      0.0 to 34.6             3.084 to 34.476
-1      34.6 to 69.1            38.220 to 68.844
-2      69.1 to 103.7           69.516 to 103.596
-3      103.7 to 138.2          103.788 to 137.196
+0      0.0 to 34.7             4.908 to 34.668
+1      34.7 to 69.4            37.740 to 69.324
+2      69.4 to 104.1           69.996 to 104.076
+3      104.1 to 138.8          104.172 to 137.964
 ====== ======================= ===========================
 
-On the east edge ``clk_core`` is at y = 21.516 um, ``clk_cfg`` at 87.660,
-``rst_cfg_n`` at 92.652, ``rst_core_n`` at 99.180, ``scan_en`` at
-115.020, ``scan_in[0..7]`` at 1.164 to 1.836 and ``scan_out[0..7]`` at
-114.924 down to 114.252 um. Every switching pin reaches the cells of its
-net within 6.3 um (``l2_req_addr[3]``), under the 20 um bound of the
-MADELEINE-MIE Specification, section Floorplan (``scripts/check_pins.tcl``,
-1,084 switching ports). The port cells are placed at their pins from global
+On the east edge ``clk_core`` is at y = 21.996 um, ``clk_cfg`` at 85.740,
+``rst_core_n`` at 86.700, ``rst_cfg_n`` at 99.660, ``scan_en`` at 115.500,
+``scan_in[0..7]`` at 1.164 to 1.836 and ``scan_out[0..7]`` between 108.108
+and 108.876 um (``scan_out[6]`` lowest, ``scan_out[4]`` highest). Every
+switching pin reaches the cells of its net within 7.3 um
+(``l2_req_data[204]``), under the 20 um bound of the MADELEINE-MIE
+Specification, section Floorplan (``scripts/check_pins.tcl``, 1,084
+switching ports). The port cells are placed at their pins from global
 placement on, so no boundary ECO follows.
 
 Clocks
 ~~~~~~
 
 The ``clk_core`` pin drives only the entry buffer
-``boundary_entry_clk_core8997`` (``BUFx12_ASAP7_75t_L``), 1.1 um from it,
-which drives two loads: a delay buffer of the tree, ``delaybuf_43_clk_core``,
-whose lower left corner is at (186.7, 25.4) um, and the root buffer of the
-main tree, ``clkbuf_0_clk_core``, at (116.8, 65.9) um. Before the buffer
-went in, the pin's net reached 123.7 um. The clock tree stage
-puts it in after the six SRAM clock pins have their own clock buffers, so
-the SRAMs stay on the main tree. The ``clk_cfg`` pin drives the first of
-its tree's balance buffers (``BUFx4_ASAP7_75t_L``) 5.1 um from it.
+``boundary_entry_clk_core8842`` (``BUFx12_ASAP7_75t_L``), 1.4 um from it,
+which drives two loads: a delay buffer of the tree, ``delaybuf_40_clk_core``,
+whose lower left corner is at (188.5, 25.4) um, and the root buffer of the
+main tree, ``clkbuf_0_clk_core``, at (110.5, 68.0) um. The clock tree
+stage puts it in after the six SRAM clock pins have their own clock
+buffers, so the SRAMs stay on the main tree. The ``clk_cfg`` pin drives the
+first of its tree's balance buffers (``BUFx4_ASAP7_75t_L``) 5.5 um from it.
 
 Insertion delay from each clock pin to the sinks (registers and SRAM clock
 pins, rising edge, midway between early and late), from ``make
-l4-clock-report`` on the final database of run ``release-3``, in ps:
+l4-clock-report`` on the final database of run ``release-4``, in ps:
 
 ========== ======== ======= ======= ======= =======
 clock      corner   min     mean    max     skew
 ========== ======== ======= ======= ======= =======
-clk_core   SS       292.9   332.8   375.4   82.4
-clk_core   FF       185.7   205.4   226.1   40.5
-clk_cfg    SS       319.2   330.9   346.6   27.4
-clk_cfg    FF       189.5   196.3   206.4   16.9
+clk_core   SS       307.7   347.9   384.5   76.8
+clk_core   FF       192.3   216.5   240.2   47.9
+clk_cfg    SS       318.9   331.2   347.1   28.1
+clk_cfg    FF       190.0   197.3   207.1   17.0
 ========== ======== ======= ======= ======= =======
 
-The two clocks' means differ by 1.9 ps at SS and 9.1 ps at FF, ``clk_core``
-the later at both. The ``clk_core`` port registers lie within 42.6 ps of
-their clock's mean at SS and 20.3 ps at FF, the ``clk_cfg`` port registers
-within 15.4 ps and 8.0 ps. The top balances its trees to the means, against
-which the port budgets count, as for the block.
+The two clocks' means differ by 16.6 ps at SS and 19.2 ps at FF in
+sign-off's mean arrivals, ``clk_core`` the later at both (1.9 and 9.1 ps
+in the first outline); the cause in the tree is not found. The ``clk_core``
+port registers lie within 35.8 ps of their clock's mean at SS and 21.7 ps
+at FF, the ``clk_cfg`` port registers within 15.9 ps and 9.7 ps (sign-off,
+against 44.45 ps and 88.9 ps). The top balances each tree to its mean,
+against which the port budgets count, as for the block; the clocks are
+timed together, so the top sees the 16.6 ps between the means on paths
+between them.
 
 Pin terms: a top that times the block through its Liberty models computes
 the driver of each clock into its pin as a lumped load. That differs from
-the flat block by 0.08 ps at SS and 0.33 ps at FF on ``clk_core``, and by
-0.06 ps and 0.18 ps on ``clk_cfg`` (views check of run ``release-3``). The
+the flat block by 0.05 ps at SS and 0.31 ps at FF on ``clk_core``, and by
+0.08 ps and 0.20 ps on ``clk_cfg`` (views check of run ``release-4``). The
 models' arcs were found at an input transition on ``clk_core`` of 12.9 ps
-rising at SS and 7.1 ps at FF (``mie_ss_input_slews.sdc``,
+rising at SS and 7.0 ps at FF (``mie_ss_input_slews.sdc``,
 ``mie_ff_input_slews.sdc``).
 
 Port timing
 ~~~~~~~~~~~
 
 The SDC and its budgets are the block's. Hold at FF on the inputs, flat
-timing as sign-off times it on the final database of run ``release-3``
+timing as sign-off times it on the final database of run ``release-4``
 (``build/mie_l4/views_check/flat_FF.tsv``), worst input of each interface:
-L2 +9.96 ps (``l2_req_slot[4]``), cipher +12.07 ps (``cph_pad_data[49]``),
-metadata +17.39 ps (``mdc_fill_data[117]``), AXI4-Lite +12.22 ps
-(``s_axi_wdata[23]``), resets +7.82 ps (``rst_cfg_n``) and scan +7.49 ps
-(``scan_in[0]``), each above the 5 ps that the hold repair leaves. A
-neighbour whose launching clock arrives earlier than the block's registers,
-or whose output changes sooner after the edge, adds that difference on its
-side. Setup and hold of the whole design at sign-off: +7.86 ps setup at SS
-and +5.13 ps hold at FF.
+L2 +12.78 ps (``l2_req_slot[5]``), cipher +4.88 ps (``cph_pad_valid``),
+metadata +7.31 ps (``mdc_wb_ready``), AXI4-Lite +14.65 ps
+(``s_axi_awaddr[4]``), resets +11.09 ps (``rst_cfg_n``) and scan +6.53 ps
+(``scan_in[2]``). The cipher input is under the 5 ps that the hold repair
+aims at: a cipher unit whose ``cph_pad_valid`` changes sooner after the
+edge than its budget assumes has 4.88 ps to give. A neighbour whose
+launching clock arrives earlier than the block's registers, or whose output
+changes sooner after the edge, adds that difference on its side. Setup and
+hold of the whole design at sign-off: +12.75 ps setup at SS, +0.35 ps hold
+at SS (``scan_in[2]`` to a slice register's scan input) and +2.96 ps hold
+at FF.
 
 The views check (``make l4-check-views``) compared 1,081 timed ports of
 the derivative's models with the flat block: the largest difference is
-1.11 ps at SS (``mdc_wb_data[114]``) and 0.66 ps at FF
-(``l2_req_addr[10]``), with no port over 2 ps and none over the 5 ps
+1.06 ps at SS (``l2_rsp_tag[4]``) and 0.66 ps at FF
+(``l2_req_addr[13]``), with no port over 2 ps and none over the 5 ps
 tolerance. It does not check shift mode, TT, setup at FF, hold at SS, the
 netlist and SPEF at a top or the pins' geometry, as for the block.
 
@@ -469,23 +475,26 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The supply pins are ``VDD`` (26) and ``VSS`` (27) M9 straps of 1.6 um
-running north to south from y = 0.531 to 137.709 um, which the top-level
-grid contacts along their length; the grid below them is the block's.
+running north to south from y = 0.531 to 138.249 um, which the top-level
+grid contacts along their length; the grid below them is the block's, with
+its M5 straps 0.72 um east of the block's so that both accumulator SRAM
+columns take two straps of each net.
 
-Sign-off of run ``release-3`` gives 75.04 mW at TT on the bench's workload
-(5,731.4 ns), of which 49.12 mW is in the SRAMs' views, 5.15 mW in the
+Sign-off of run ``release-4`` gives 75.28 mW at TT on the bench's workload
+(5,731.4 ns), of which 49.11 mW is in the SRAMs' views, 5.38 mW in the
 clock trees and 0.86 mW leakage. The static IR drop, fed over all the M9
-straps, is 1.21% (8.44 mV) on ``VDD`` and 1.14% on ``VSS``, under the
-block's 2% share of the chip's limit on each rail. The bench measured
+straps, is 1.19% (8.32 mV) on ``VDD`` and 1.14% (8.0 mV) on ``VSS``, under
+the block's 2% share of the chip's limit on each rail. The bench measured
 1,000 sectors per 1,000 cycles in every run, but its workload is nearly
 as long at three lanes (5,727.8 ns) as at four, so it does not hold the
 lanes busy at full rate throughout and its power is not the full-rate
 power. The full-rate figure is an estimate: the IR trial of run
-``l4-place-1`` put every instance at four thirds of its power in the
-block's sign-off, 98.93 mW in all, on the placed database, and gave 1.50%
-on ``VDD`` and 1.51% on ``VSS``, still under 2%. A top that budgets the
-derivative's supply at full rate takes about 99 mW, with the caveat below
-that 49 mW of it rests on typical-only SRAM views.
+``l4-route-2`` put every instance at four thirds of its power in the
+block's sign-off on the placed database and gave 1.48% on ``VDD`` and 1.52%
+on ``VSS``, still under 2%; in the first outline (run ``l4-place-1``) that
+scaling gave 98.93 mW in all. A top that budgets the derivative's supply at
+full rate takes about 99 mW, with the caveat below that 49 mW of it rests
+on typical-only SRAM views.
 
 Views
 ~~~~~

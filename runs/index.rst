@@ -396,10 +396,18 @@ typical-only SRAM views and are estimates.
      -
      - 12,854 (design area, placement)
    * - ``l4-route-2`` (four-lane derivative, new outline)
-     - to the final stage, IR trial 1.48/1.52%; ECO stage stopped on RSZ-0074
+     - to the final stage, IR trial 1.48/1.52%; ECO stage stopped on RSZ-0074; at cf786ef its setup pass went through (net7338 unwired), hold pass killed (out of memory); faults 9 of 9
      - -20.75 (final)
      -
      - -6.86 (final)
      - 0
      - 12 router violations
      - 12,855 (design area, placement)
+   * - ``release-4`` (release 2.0, four-lane derivative, commit cf786ef)
+     - ``make l4-signoff`` from an empty build folder (SIGNOFF PASS) and ``signoff run --release``: SIGNOFF PASS; route database equal to ``l4-route-2``'s
+     - +12.75
+     - 0
+     - +0.35 (sign-off, SS)
+     - 0
+     - 0 router violations
+     - 9,556.3 (standard cells, sign-off)

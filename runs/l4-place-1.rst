@@ -63,8 +63,9 @@ pass:
 The early sign-off of the placed database (``make l4-early``) passed lock,
 sdc, constrained, exceptions and the tap rule (SIGNOFF PARTIAL, 37,856 timed
 endpoints). Its placed layout was ``doc/images/mie_l4_placed.png``, which
-now shows ``l4-route-2``'s placement in the new outline, and the final
-database of ``l4-route-1`` is ``doc/images/mie_l4_final.png``.
+now shows ``l4-route-2``'s placement in the new outline; its final
+database's picture, ``doc/images/mie_l4_final.png``, now shows
+``release-4``'s final database.
 
 IR trial
 --------

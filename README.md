@@ -21,7 +21,9 @@ six macros by instance, the northeast keep-out and the pins by interface and
 edge. The routed layout of boundary-3 is `doc/images/mie_routed.png` (signal
 wires on M2 red, M3 green and M4 blue, `scripts/routed_picture.py`), and
 the placed database of run eco-2, with macros, flops, bit slices and clock
-gates, is `doc/images/mie_placed.png` (`scripts/layout_picture.py`).
+gates, is `doc/images/mie_placed.png` (`scripts/layout_picture.py`). The
+four-lane derivative's are `doc/images/mie_l4_placed.png` (run l4-route-2)
+and `doc/images/mie_l4_final.png` (run release-4's final database).
 
 ## RTL freeze
 
@@ -53,35 +55,35 @@ with release 1.0's figures. The release build's netlist, DEFs and views
 are byte for byte equal to those of run boundary-3, and its GDS equal by
 XOR. The derivative's column is from release 2.0, the four-lane
 derivative built by `make l4-signoff` from an empty build folder in a clean
-clone of commit 845e0a2 (run release-3, `runs/release-3.rst`), whose
-release run gave SIGNOFF FAIL on one fault (section Release 2.0). Every
-figure that rests on the SRAMs' typical-only views is an estimate.
+clone of commit cf786ef (run release-4, `runs/release-4.rst`), whose
+release run gave SIGNOFF PASS (section Release 2.0). Every figure that
+rests on the SRAMs' typical-only views is an estimate.
 
-| target | required | release 1.1 (`mie`, run release-2) | four-lane derivative (`mie_l4`): run release-3 in the first outline, run l4-route-2 where named | from |
+| target | required | release 1.1 (`mie`, run release-2) | four-lane derivative (`mie_l4`, run release-4) | from |
 |---|---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | +7.86 ps at SS, +119.74 ps at TT, +175.58 ps at FF in func; met in shift | `signoff run` |
-| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | +5.13 ps at FF, +10.30 ps at TT, +5.32 ps at SS, in both modes | `signoff run` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | +12.75 ps at SS, +147.79 ps at TT, +197.24 ps at FF in func; met in shift | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | +2.96 ps at FF, +4.50 ps at TT, +0.35 ps at SS, in both modes | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | the same SDC, no exceptions between the clocks; crossings pass | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | the same SDC; the sign-off timing groups pass on it | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | both timed at SS, TT and FF on the routed database | `signoff run` |
 | full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the final netlist | 8 chains; a shift through every chain passes on the final netlist (2,502 shift cycles) | `make scan-shift` |
-| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | l4-route-2: 193.860 x 138.780 um (26,903.89 um2), 1.397, 45.88%, frozen, floorplan check passes on the placed database; release-3 was 193.104 x 138.240 um, two rows short of the rule | `make check-floorplan`, sign-off goals |
+| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | 193.860 x 138.780 um (26,903.89 um2), 1.397, 45.88%, frozen; die-area, width and height goals pass; release-3 was 193.104 x 138.240 um, two rows short of the rule | `make check-floorplan`, sign-off goals |
 | keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or signal wire in it on the placed and on the final database | floorplan check passes on the final database | floorplan check |
 | pin edges, macro orientation, layers M2 to M7 | as planned | all pass on the placed and on the final database, no signal wire below M2 or above M7 | floorplan check passes on the final database; lane bands pass (`scripts/check_lanes.tcl`) | floorplan check |
-| SLVT share | at most 32% | 0.09% of the final database's cells | 0.07% of the final database's cells | `scripts/check_vt.tcl` |
+| SLVT share | at most 32% | 0.09% of the final database's cells | 0.03% of the final database's cells | `scripts/check_vt.tcl` |
 | sliced registers within 2 um of their sites | every one | 768 of 768 on the final database | 768 of 768 on the final database | `scripts/check_slices.tcl` |
 | no unknown control output after reset | none | 12 control outputs known in all 915 cycles | 12 control outputs known in all 915 cycles at four lanes (`make l4-xcheck`) | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | 1,000 at four lanes, unscaled | bench `test=workload` |
-| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | 61,339 standard cells on the final database (9,546.1 um2) | `signoff run` |
-| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | pass: no router marker, open or short, 457,350 um of wire, 597,457 vias | `signoff run` |
-| static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | 1.21% on VDD (8.44 mV) and 1.14% on VSS | `signoff run` |
-| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | DRC and gate simulation (20 of 20) pass; power 75.04 mW, of which 49.12 mW in the SRAMs' views and 5.15 mW in the clock trees | `signoff run` |
-| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | skew 82.4 ps at SS, clock slew 57.7 ps at most (limit 60 ps); port-register skew of clk_core 42.5 ps at SS against 44.45 ps | `signoff run`, `make clock-report` |
+| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | 61,356 standard cells on the final database (9,556.3 um2) | `signoff run` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | pass: no router marker, open or short, 455,829 um of wire, 594,740 vias | `signoff run` |
+| static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | 1.19% on VDD (8.32 mV) and 1.14% on VSS (8.0 mV) | `signoff run` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | DRC and gate simulation (20 of 20) pass; power 75.28 mW, of which 49.11 mW in the SRAMs' views and 5.38 mW in the clock trees | `signoff run` |
+| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | skew 76.8 ps at SS, clock slew 45.7 ps at most (limit 60 ps); port-register skew of clk_core 35.8 ps at SS against 44.45 ps; the two clocks' means differ by 16.6 ps at SS | `signoff run`, `make clock-report` |
 | port buffers | every port | every port meets a buffer | every port meets a buffer | `signoff run` |
-| utilization | as sign-off counts it | 52.05% of the core on the boundary database | 51.64% of the core on the final database | `signoff run` |
-| faults of the project's checks and the bench | each caught | 8 of 8 | release-3: 8 of 9, `request_valid_no_reset` not caught; it is proven equivalent at four lanes (reset-proof-1) and replaced by `rekey_state_no_reset`, caught by `make l4-xcheck` on a patched copy; the faults check has not run on the new set | `signoff run` |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | all built by `make l4-views` in release-3; 1.11 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
-| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | farthest 6.3 um; `clk_core` drives its entry buffer 1.1 um away | `make check-pins` |
+| utilization | as sign-off counts it | 52.05% of the core on the boundary database | 51.28% of the core on the final database | `signoff run` |
+| faults of the project's checks and the bench | each caught | 8 of 8 | 9 of 9, with `rekey_state_no_reset` in place of `request_valid_no_reset`, which is proven equivalent at four lanes (reset-proof-1); release-3 caught 8 of 9 | `signoff run` |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | all built by `make l4-views`; 1.06 ps at SS and 0.66 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
+| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | farthest 7.3 um (`l2_req_data[204]`); `clk_core` drives its entry buffer 1.4 um away | `make check-pins` |
 | boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | no boundary ECO: the boundary is built in from placement on | `signoff run` (frozen) |
 
 ## Release 1.0
@@ -126,35 +128,45 @@ views (Status).
 
 ## Release 2.0
 
-Release 2.0 is not signed off. Its first attempt, run release-3 at commit
-845e0a2 (`runs/release-3.rst`), built the derivative from an empty build
-folder in the first outline, 193.104 x 138.240 um. In a clean clone beside
-the locked files, with an empty HOME and `build/` linked to an empty folder:
+Release 2.0, the four-lane derivative (level `mie_l4`), is signed off at
+commit cf786ef, in the outline of the specification's rule, 193.860 x
+138.780 um (run release-4, `runs/release-4.rst`). In a clean clone of that
+commit beside the locked files, with an empty HOME, `build/` linked to an
+empty folder and an empty `signoff/pending`:
 
 | step | verdict | time |
 |---|---|---|
-| `make l4-signoff` | every stage of the derivative built from empty to its final database (the drc stage's), its views and clock report; floorplan, lane band, slice, Vt, scan shift and pin net checks on the final database, the views check at SS and FF (0 failures at 5 ps, largest 1.11 and 0.66 ps) and the four-state check at four lanes passed; `signoff run signoff/mie_l4.toml`: SIGNOFF OPEN, 29 passed, faults open on its one listed fault | 13,464 s |
-| `signoff run signoff/mie_l4.toml --release` | SIGNOFF FAIL, release bars applied, 29 passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels), lock 3 of 3, goals 9 of 9, record 17 of 17, faults 8 of 9 | 1,152 s |
+| `make l4-signoff` | every stage of the derivative built from empty to its final database (the drc stage's), its views and clock report; floorplan, lane band, slice, Vt, scan shift and pin net checks on the final database, the views check at SS and FF (0 failures at 5 ps, largest 1.06 and 0.66 ps) and the four-state check at four lanes passed; `signoff run signoff/mie_l4.toml`: SIGNOFF PASS, 30 passed | 13,539 s |
+| `signoff run signoff/mie_l4.toml --release` | SIGNOFF PASS, release bars applied, no check left out, 30 passed, 4 with nothing to judge (frozen, antenna, rebuilt, levels), lock 3 of 3, goals 9 of 9, record 17 of 17, faults 9 of 9 | 1,074 s |
 
-Its causes, both faults of the plan (design review, findings D6 and D7),
-and what answers them:
+In the same clone release 1.1's synthesis netlist is byte for byte
+release-2's, and the diff against 8038686 over its stage and configuration
+inputs is the define's default alone.
+
+The first attempt, run release-3 at commit 845e0a2 (`runs/release-3.rst`),
+built the derivative from an empty folder in the first outline, 193.104 x
+138.240 um, and its release run gave SIGNOFF FAIL (faults 8 of 9, 13,464 s
+and 1,152 s). Its causes, both faults of the plan (design review, findings
+D6 and D7), and what answered them:
 
 - The fault `request_valid_no_reset`, carried over from the block, was not
-  caught at four lanes. `make reset-proof` now proves the patched four-lane
+  caught at four lanes. `make reset-proof` proves the patched four-lane
   RTL equal to the clean one and fails on the same patch at three lanes
   (`runs/reset-proof-1.rst`), so the derivative plants
   `rekey_state_no_reset` in its place; the block keeps it.
 - The outline was fixed from the lane count trial's synthesis, two rows
   short of what the block's rule gives on the frozen four-lane synthesis.
-  The locked die-area goal is now 26,903.2 to 26,904.6 um2, and the
-  derivative is laid out again in 193.860 x 138.780 um (run l4-route-2).
+  The locked die-area goal is 26,903.2 to 26,904.6 um2, and the derivative
+  is laid out in 193.860 x 138.780 um (runs l4-route-2 and release-4).
 
-Release 2.0 is to be built again from an empty folder at a commit with both
-changes and signed off with `--release` (run release-4, not yet run).
-In this tree release 1.1's synthesis netlist is still byte for byte
-release-2's (sha256 542640bb...326adf, synthesized again into an empty
-folder), and the diff against 8038686 over its stage and configuration
-inputs is the define's default alone.
+Between them, the ECO stage in the new outline stopped on RSZ-0074 (run
+l4-route-2); the derivative's ECO stage now runs each pass through
+`flow/l4/scripts/eco_retry.sh`, which takes the named net's wire off and
+runs the pass again. What release-4 leaves thin or open: hold at SS is met
+by 0.35 ps (the ECO repairs hold at FF only), the two clocks' mean arrivals
+differ by 16.6 ps at SS and 19.2 ps at FF (1.9 and 9.1 ps in release-3,
+cause not found), and the `cph_pad_valid` input's hold at FF in flat timing
+is 4.88 ps, under the 5 ps the hold repair aims at.
 The derivative's integration notes are in `doc/integration.rst`, section
 Four-lane derivative (release 2.0).
 
@@ -174,8 +186,11 @@ supply grid with its M5 straps moved to reach the accumulator SRAMs' pins
 in this outline, the port cells at their pins after global placement, the
 `clk_core` entry buffer inside the clock tree stage once the six macro
 clock pins have their own buffers, a route stage that stops after four
-passes, and a drc stage after the ECO stage for router markers that the ECO
-stage leaves. Its final database is the drc stage's. The specification's
+passes, an ECO stage whose passes run again with a net's wire taken off
+when the repair cannot read that wire back (RSZ-0074,
+`flow/l4/scripts/eco_retry.sh`), and a drc stage after the ECO stage for
+router markers that the ECO stage leaves. Its final database is the drc
+stage's. The specification's
 section Four-lane derivative gives the outline, the width budget and the
 slicing table, and the design review's table names findings D1 to D7 with
 the runs that cover them.
@@ -188,7 +203,9 @@ items after the shared settings moved to `signoff/mie_shared.toml`
 (`runs/l4-release-inputs.rst`).
 
 The derivative in the new outline, run l4-route-2 at commit ee558c5
-(`runs/l4-route-2.rst`), through detailed routing:
+(`runs/l4-route-2.rst`), through detailed routing, and run release-4 at
+commit cf786ef from an empty folder; release-4's route database is byte for
+byte l4-route-2's:
 
 | figure | four-lane derivative, run l4-route-2 | first outline, run release-3 |
 |---|---|---|
@@ -202,11 +219,14 @@ The derivative in the new outline, run l4-route-2 at commit ee558c5
 | global route | no overflow; +0.40 ps setup at SS, +9.94 ps hold at FF | no overflow |
 | detailed route | 12 router violations after pass 4, 3,895 s | 39, 5,098 s |
 | final stage | setup -20.75 ps at SS (17 endpoints), 61,278 cells | -4.14 ps |
-| ECO stage | stopped on RSZ-0074 in its setup repair (open) | +7.86 ps setup, +5.13 ps hold at sign-off |
+| ECO stage | l4-route-2: stopped on RSZ-0074 in its setup repair; release-4: run again with `net7338`'s wire off, 3 Vt swaps, 78 hold cells | +7.86 ps setup, +5.13 ps hold at sign-off |
+| final database (release-4) | +12.75 ps setup at SS, +0.35 ps hold at SS, +2.96 ps at FF at sign-off; 0 router markers after the drc stage; SIGNOFF PASS with the release bars | SIGNOFF FAIL (faults) |
 
 Stage times of l4-route-2 at four threads, 14 for routing: synthesis 102 s,
 floorplan 69 s, placement 940 s, clock tree 37 s and its repair 1,170 s,
-global route 146 s, detailed route 3,895 s, final 94 s.
+global route 146 s, detailed route 3,895 s, final 94 s. Release-4's,
+with the ECO stage: ECO setup 1,966 s, ECO hold 2,367 s, drc 602 s
+(`runs/release-4.rst`).
 
 The fault `request_valid_no_reset` is proven equivalent at four lanes by
 `make reset-proof` (run reset-proof-1), which fails on it at three lanes,
@@ -329,8 +349,8 @@ database at four thirds of the block's sign-off instance powers, from
 final database and its views, runs the project's checks and the views check
 on them and the four-state check, and then `signoff run
 signoff/mie_l4.toml`. From an empty build folder `make l4-signoff` took
-3 h 44 min (run release-3), 100 minutes of it detailed routing at 14
-threads. `make signoff` is unchanged and builds release 1.1 alone; it
+3 h 46 min (run release-4), 69 minutes of it detailed routing at 14
+threads and 72 minutes the ECO stage. `make signoff` is unchanged and builds release 1.1 alone; it
 was last run from empty in release-2.
 
 Tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed
@@ -357,16 +377,15 @@ and Python 3 with pytest.
 
 ## Status
 
-Two levels are built from this repository. Release 1.1 (level `mie`,
-commit 8038686) is signed off. Release 2.0 (level `mie_l4`) is not: its
-first build from an empty folder (run release-3, commit 845e0a2, in the
-first outline) failed `--release` on one fault, and its build in the outline
-of the rule (run l4-route-2, commit ee558c5) stopped in the ECO stage. The
-first part below describes release 1.1, with figures from runs rebuild-2,
-boundary-3 and release-2; the commits after it add the four-lane derivative
-and leave release 1.1's stage inputs unchanged but for the lane count
-define's default (`runs/l4-release-inputs.rst`). The second part describes
-the derivative, with figures from runs l4-route-2, reset-proof-1 and
+Two levels are built from this repository, and both are signed off.
+Release 1.1 (level `mie`, commit 8038686) passed `--release` in run
+release-2, and release 2.0 (level `mie_l4`, commit cf786ef) passed
+`--release` from an empty folder in run release-4. The first part below
+describes release 1.1, with figures from runs rebuild-2, boundary-3 and
+release-2; the commits after it add the four-lane derivative and leave
+release 1.1's stage inputs unchanged but for the lane count define's
+default (`runs/l4-release-inputs.rst`). The second part describes the
+derivative, with figures from runs release-4, l4-route-2, reset-proof-1 and
 release-3, each named.
 
 ### Release 1.1 (`mie`)
@@ -437,33 +456,36 @@ die goals, with the locked die-area goal; placement in it with every
 project check passing, setup +71.06 ps at SS with ideal clocks and the IR
 trial at 1.48% and 1.52% after the supply grid's M5 straps were moved
 (run l4-route-2); the clock tree with the six macro clock buffers ahead of
-the `clk_core` entry buffer; global routing with no overflow; the
-equivalence proof of `request_valid_no_reset` at four lanes, failing at
-three (run reset-proof-1), and the fault `rekey_state_no_reset` planted in
-its place. In the first outline, release-3 built every stage from an empty
-folder by `make l4-signoff` with every project check, the views check and
-the integration notes (`doc/integration.rst`, section Four-lane derivative
-(release 2.0)), at +7.86 ps setup and +5.13 ps hold.
+the `clk_core` entry buffer; global routing with no overflow; the ECO
+stage past RSZ-0074 by running a pass again with the named net's wire
+taken off; the equivalence proof of `request_valid_no_reset` at four
+lanes, failing at three (run reset-proof-1), and the fault
+`rekey_state_no_reset` planted in its place, caught with the rest (9 of
+9). Release-4 built every stage from an empty folder at commit cf786ef with
+every project check, the views check (largest 1.06 ps at SS, 0.66 ps at FF)
+and `signoff run --release` passing: setup +12.75 ps at SS, hold +0.35 ps
+at SS and +2.96 ps at FF, IR drop 1.19% and 1.14%, clock slew 45.7 ps and
+`clk_core` port-register skew 35.8 ps (`runs/release-4.rst`). The
+integration notes (`doc/integration.rst`, section Four-lane derivative
+(release 2.0)) give its pins, clocks and figures.
 
 Open:
 
-- The ECO stage on the new outline's routed database stops in its setup
-  repair with RSZ-0074 (OpenROAD could not build the global route tree of
-  `net7338`, 34 loads in the western accumulator column's loop channel).
-  Scratch sessions show that the incremental global router fails to read
-  back that net's detailed wire: with the wire destroyed first, or from the
-  global route database, the repair reaches +12.86 ps by three Vt swaps.
-  Why the wire cannot be read back is not found, and no stage yet handles it. Setup at
-  SS is -20.75 ps on the final stage's extraction, so no final database,
-  views or sign-off exist in the new outline (`runs/l4-route-2.rst`).
-- On that routed database the two clocks' mean register arrivals differ
-  by 17.0 ps at SS and 19.6 ps at FF (1.9 and 9.1 ps in release-3).
-- Release 2.0 is not signed off: release-4, from an empty folder at a
-  commit that closes the above, is not yet run. `signoff/pending` lists the
-  die area, since the final database in the build is still release-3's in
-  the first outline.
-- The integration notes' derivative section still gives release-3's pin
-  positions and figures in the first outline.
+- Hold at SS is met by 0.35 ps (`scan_in[2]` into a slice register's scan
+  input): the ECO stage repairs hold at FF only, to 5 ps, and no stage
+  holds a margin at SS. In flat timing at FF the `cph_pad_valid` input's
+  hold is 4.88 ps, under that 5 ps.
+- The two clocks' mean register arrivals differ by 16.6 ps at SS and
+  19.2 ps at FF (1.9 and 9.1 ps in release-3); the cause in the tree is not
+  found. Sign-off judges each clock's port registers against its own mean,
+  and both pass.
+- Why OpenROAD's incremental global router cannot read back `net7338`'s
+  detailed wire (RSZ-0074) is not found; the ECO stage works round it by
+  routing that net again, and the ECO's router calls then left markers that
+  the drc stage cleared.
+- In the build used for l4-route-2's ECO trial the hold pass was killed by
+  the out-of-memory killer while a second detailed router ran; that build
+  was not taken further (`runs/l4-route-2.rst`).
 - At three lanes the block's fault `request_valid_no_reset` differs from
   the clean RTL only inside a cold reset: by two-valued reasoning the flop
   clears on the second edge of the reset, and the four-state check catches
@@ -471,12 +493,12 @@ Open:
   (`runs/reset-proof-1.rst`). The proof's failure at three lanes shows a
   difference in the flop's next state, not an output that differs after a
   full reset.
-- The sign-off power of release-3, 75.04 mW, is on the bench's workload;
+- The sign-off power of release-4, 75.28 mW, is on the bench's workload;
   the full-rate figure, about 99 mW, is an estimate from the IR trial's
   scaling.
 - As for the block, the SRAM views are typical only, the views check covers
   func mode at SS and FF only, and sign-off's DRC deck ran on 56 of the
-  die's 280 windows in release-3; 107 of 27,978 compare points of the RTL
+  die's 280 windows in release-4; 103 of 27,978 compare points of the RTL
   comparison rest on 20,000 random cycles.
 - `make test` took 23 min 14 s at ee558c5 (21 min 1 s at adb2400), above
   the 20-minute aim, mostly the derivative's placement.
