@@ -223,5 +223,13 @@ Recorded figures
 ----------------
 
 After the release run, ``signoff run signoff/mie_l4.toml -j 8 --record``
-on the same build wrote the derivative's rows of ``runs/signoff.csv``,
-committed with this record.
+on the same build (same clone, its own output folder) gave::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mie_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its rows of ``runs/signoff.csv`` for the derivative, which replace run
+``l4-route-1``'s, are committed with this record: die area 26,903.9 um2,
+core 26,545.8 um2, cells 9,556.32 um2, setup 0.012753 ns, hold 0.000354 ns,
+power 75.2795 mW and wire 455,829 um; the other eight rows kept their
+values.

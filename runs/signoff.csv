@@ -34,15 +34,15 @@ mie_boundary,wire_length_um,438399
 mie_l4,bench_cycles,6447
 mie_l4,bench_lanes,4
 mie_l4,bench_sectors_per_kcycle,1000
-mie_l4,cell_area_um2,9546.07
-mie_l4,core_area_um2,26338
-mie_l4,die_area_um2,26694.7
+mie_l4,cell_area_um2,9556.32
+mie_l4,core_area_um2,26545.8
+mie_l4,die_area_um2,26903.9
 mie_l4,excepted_endpoints,0
 mie_l4,exceptions,2
-mie_l4,hold_slack_ns,0.005127
+mie_l4,hold_slack_ns,0.000354
 mie_l4,period_ns,0.889
-mie_l4,power_mw,75.0375
-mie_l4,setup_slack_ns,0.007861
+mie_l4,power_mw,75.2795
+mie_l4,setup_slack_ns,0.012753
 mie_l4,synth_cells,56760
 mie_l4,timed_endpoints,37856
-mie_l4,wire_length_um,457350
+mie_l4,wire_length_um,455829
