@@ -65,7 +65,11 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_outside -max 889 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports rst_cfg_n]
 
-# scan ports, half a period of the chain's clock: chains 0 to 6 run on clk_core and chain 7 on clk_cfg
+# scan ports, half a period of the chain's clock: chains 0 to 6 run on clk_core and chain 7 on clk_cfg.
+# scan_en is held at 0 in this mode, so it is timed only in shift mode. Its
+# minimum here, 0 ps as in shift mode, serves the flow's hold repair, which
+# frees it (free_scan_enable in the flow's setup script); its maximum is
+# not used.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 445 $core_scan_inputs

@@ -16,8 +16,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# shift mode: every scan mux selects the chain and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: scan_en is left free, so that its changes between shift and
+# capture are timed at the tester clock, setup and hold, through its buffer
+# tree to every scan flop's SE pin and every clock gate's test enable. The
+# paths of the capture cycle are timed here at the tester period as well.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -462,7 +462,9 @@ Interface, section Metadata controller. A fill is registered at its handshake
 and checked in the next cycle for valid 1, dirty 0 and the region tag of the
 miss. A matching fill is written into the bank in that cycle, and the missed
 lookup is issued again. Any other fill is dropped and counted, and the miss
-keeps waiting. ``mdc_fill_ready`` is low while ``core_rst_n`` is low and in the
+keeps waiting. A fill registered at the last edge before a core reset is not
+written, so it is dropped and counted too, from a drop flag that only a cold
+reset clears. ``mdc_fill_ready`` is low while ``core_rst_n`` is low and in the
 first cycle after it rises, and high otherwise.
 
 An outstanding-read flag is set at each ``mdc_rd`` handshake and cleared at any
@@ -497,7 +499,10 @@ taken from the tail pointer and carried down the hash path. It gets V at edge 5
 and its status at its counter block handshake. An entry is waiting for a pad
 once its counter block has been sent. A pad that arrives while the head entry is
 waiting releases that entry, and the response is registered on ``l2_rsp`` at
-the next edge. A pad with no entry waiting is dropped and counted.
+the next edge. A pad with no entry waiting is dropped and counted. The drop is
+flagged in the cycle after the pad is registered, in a flop that only a cold
+reset clears, so a pad registered at the last edge before a core reset is
+counted as well.
 
 The response fields follow the table in the MADELEINE-MIE Interface, section L2
 requests and responses. The pad of a refused evict is discarded and its
@@ -644,9 +649,16 @@ Modes and scan
 mode  clocks                  ``scan_en`` constraints
 ===== ======================= =========== =============================
 func  889 ps and 1,778 ps     0           ``constraints/mie_func.sdc``
-shift both at 5 ns (200 MHz), 1           ``constraints/mie_shift.sdc``
+shift both at 5 ns (200 MHz), free        ``constraints/mie_shift.sdc``
       from the tester
 ===== ======================= =========== =============================
+
+In shift mode ``scan_en`` is left free, so its changes between shift and
+capture are timed at the tester clock through its buffer tree to every SE pin
+and clock gate test enable, and the capture cycle is timed at 5 ns as well. Its
+input delay there is 2.5 ns at most and 0 ps at least, after the mean
+``clk_core`` register arrival. The flow repairs the hold of these paths at the
+same minimum from the clock tree stage on.
 
 All flops are scan flops. Scan is inserted in the layout, not in the RTL, in
 eight chains that each stay within one clock domain. Chains 0 to 6 hold the

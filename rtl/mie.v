@@ -311,6 +311,7 @@ module mie #(
         .clk              (clk_core),
         .scan_en          (scan_en),
         .core_rst_n       (core_rst_n),
+        .cold_rst_n       (cold_rst_n),
         .alloc            (alloc),
         .alloc_evict      (alloc_evict),
         .alloc_slot       (alloc_slot),

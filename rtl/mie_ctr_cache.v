@@ -550,16 +550,25 @@ module mie_ctr_cache (
             hit_event <= 1'b0;
             miss_event <= 1'b0;
             writeback_event <= 1'b0;
-            fill_drop_event <= 1'b0;
             retry_event <= 1'b0;
             exhausted_event <= 1'b0;
         end else begin
             hit_event <= retire;
             miss_event <= miss_detect;
             writeback_event <= wb_fire;
-            fill_drop_event <= fill_valid & ~fill_match;
             retry_event <= retire & retry;
             exhausted_event <= retire & exhausted;
+        end
+    end
+
+    // A fill taken at the last edge before a core reset is judged in the first
+    // cycle of the reset, where it is not installed, so every fill that is not
+    // installed is dropped and its flag is cleared by a cold reset alone.
+    always @(posedge clk) begin
+        if (!cold_rst_n) begin
+            fill_drop_event <= 1'b0;
+        end else begin
+            fill_drop_event <= fill_valid & ~install;
         end
     end
 

@@ -2,6 +2,7 @@ module mie_finalize (
     input  wire        clk,
     input  wire        scan_en,
     input  wire        core_rst_n,
+    input  wire        cold_rst_n,
 
     input  wire        alloc,
     input  wire        alloc_evict,
@@ -300,11 +301,19 @@ module mie_finalize (
             fill_pass_flag <= 1'b0;
             fill_fail_flag <= 1'b0;
             evict_flag <= 1'b0;
-            pad_drop_flag <= 1'b0;
         end else begin
             fill_pass_flag <= release_head & ~head_evict & match;
             fill_fail_flag <= release_head & ~head_evict & ~match;
             evict_flag <= release_head & head_evict & ~head_refused;
+        end
+    end
+
+    // A pad taken at the last edge before a core reset is judged in the first
+    // cycle of the reset, so its drop flag is cleared by a cold reset alone.
+    always @(posedge clk) begin
+        if (!cold_rst_n) begin
+            pad_drop_flag <= 1'b0;
+        end else begin
             pad_drop_flag <= pad_pending & ~outstanding;
         end
     end

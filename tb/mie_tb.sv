@@ -2265,6 +2265,36 @@ module mie_tb;
       error($sformatf("%s: COUNTER_0 and COUNTER_1 read %0d and %0d, expected a sum of %0d", what, passed, failed, offset >= 2));
   endtask
 
+  // a stray pad and a stray fill at an edge around the start of a core reset. Edge start + 1 is the last
+  // edge whose inputs meet the logic out of reset, so a pad there is counted, and a fill is taken and
+  // counted once whether it meets the logic before the reset or waits through it
+  task automatic reset_against_strays(input int offset);
+    logic [31:0] pads_before;
+    logic [31:0] fills_before;
+    longint due;
+    string what;
+    what = $sformatf("stray pad and fill at core reset start + %0d", offset + 1);
+    traffic_on = 1'b0;
+    inject_on_release = 1'b0;
+    settle();
+    axi_read(REG_COUNTER + 12'(4 * COUNT_PAD_DROP), pads_before);
+    axi_read(REG_COUNTER + 12'(4 * COUNT_FILL_DROP), fills_before);
+    schedule_core_reset(8, RESET_CORE_MIN);
+    due = core_reset_start + 1 + offset;
+    place_stray_pad(due);
+    place_stray_fill(due);
+    recover_core(what);
+    settle();
+    expect_count(COUNT_PAD_DROP, longint'(pads_before) + longint'(offset <= 0), what);
+    expect_count(COUNT_FILL_DROP, longint'(fills_before) + 1, what);
+  endtask
+
+  task automatic test_reset_edges();
+    for (int offset = -2; offset <= 1; offset++)
+      reset_against_strays(offset);
+    check_counters("reset edges");
+  endtask
+
   task automatic test_clear_edges();
     for (int offset = -1; offset <= 3; offset++)
       clear_against_strays(offset);
@@ -2296,6 +2326,8 @@ module mie_tb;
       wait (test_finished);
       if (test_name == "regs")
         test_clear_edges();
+      if (test_name == "reset_core")
+        test_reset_edges();
     end else begin
       error($sformatf("unknown test %s", test_name));
     end

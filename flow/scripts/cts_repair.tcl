@@ -237,7 +237,9 @@ repair_timing -setup -repair_tns 100
 # The kit's delay cells are freed for hold repair alone, since one of them
 # holds as long as two or three buffers.
 unset_dont_use HB*xp67_ASAP7_75t_L
+free_scan_enable
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement

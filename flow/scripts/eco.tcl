@@ -53,6 +53,7 @@ if {$pass in {setup boundary}} {
     set slack [worst_slack -max]
 } else {
     set margin 5
+    free_scan_enable
     set slack [worst_slack -min]
 }
 puts [format "eco: %s pass, worst slack %.2f ps, margin %d ps" $pass $slack $margin]

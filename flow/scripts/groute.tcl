@@ -47,7 +47,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 # delay cells for hold repair alone, as in the clock-tree stage
 unset_dont_use HB*xp67_ASAP7_75t_L
+free_scan_enable
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement

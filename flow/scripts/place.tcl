@@ -44,8 +44,9 @@ run_strict {^\[(?:WARNING|ERROR) STA-.*$} read_sdc constraints/mie_func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only between shift and capture, at the tester's pace, so its
-# fan-out to every scan flop has no setup check at the functional clock. Its
-# hold check stays.
+# fan-out to every scan flop has no setup check at the functional clock.
+# Sign-off times those changes in shift mode; the flow repairs their hold
+# from the clock tree stage on (free_scan_enable).
 set_false_path -setup -from [get_ports scan_en]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

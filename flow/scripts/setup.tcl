@@ -37,3 +37,16 @@ foreach file $::env(ADDITIONAL_LEFS) {
     read_lef $file
 }
 
+
+# The functional SDC holds scan_en at 0, as sign-off's functional mode does.
+# Sign-off times scan_en's changes between shift and capture in shift mode,
+# at the tester clock, with 0 ps of input delay after the mean clk_core
+# register arrival for hold, the functional SDC's minimum for it. A hold
+# repair session frees it with that budget, so that its buffer tree to the
+# scan flops' SE pins and the clock gates' test enables, and the scan
+# chains' shift paths, are repaired against what sign-off checks. Setup from
+# it is left to shift mode's 5 ns.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
