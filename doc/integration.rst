@@ -90,6 +90,15 @@ Each reset pin is registered at the east edge and passed through a second
 flop of its own clock, so the block enters and leaves reset two edges after
 the pin.
 
+A core reset and a configuration reset that overlap, as seen after these two
+flops, make a cold reset. A cold reset loses every dirty counter, so sectors
+written back under those counters no longer verify and older copies can. It is
+applied only with the L2 slice's sectors and the metadata controller's
+counters reset as well, as at power-up. A core reset or a configuration reset
+meant to act alone must not overlap the other. The later of the two pins must
+fall at least four ``clk_core`` cycles after the earlier one rises, which
+covers both reset pipelines in either order.
+
 Power-up is a cold reset, in this order:
 
 1. start both clocks,
@@ -104,16 +113,17 @@ stays set until this is done. The engine is not idle before then, so the key
 writes of step 4 wait for it. The key registers have no reset, so the engine
 must not be enabled before they are written.
 
-A core reset alone is a warm reset. It writes every dirty counter back to the
-metadata controller and keeps the accumulators and any open rekey, so the L2
-slice and the metadata controller may stay out of reset through it. Its sweep
-takes about 1,540 ``clk_core`` cycles plus the wait for each write-back
-handshake, and ``l2_req_ready`` stays low until it ends. The L2 slice must then
-send again the requests whose responses were lost, as the MADELEINE-MIE
-Interface, section L2 requests and responses, requires. A
+A core reset alone, kept apart from any configuration reset as above, is a
+warm reset. It writes every dirty counter back to the metadata controller and
+keeps the accumulators and any open rekey, so the L2 slice and the metadata
+controller may stay out of reset through it. Its sweep takes about 1,540
+``clk_core`` cycles plus the wait for each write-back handshake, and
+``l2_req_ready`` stays low until it ends. The L2 slice must then send again the
+requests whose responses were lost, as the MADELEINE-MIE Interface, section L2
+requests and responses, requires. A
 configuration reset alone only returns the register file to its defaults and
 disables the engine. The AXI4-Lite master must be reset with ``rst_cfg_n``,
-because a transaction in progress is lost without a response.
+because a transaction in progress gets no response.
 
 
 Key programming
@@ -222,9 +232,11 @@ The neighbours must keep the rules of the MADELEINE-MIE Interface. In short:
   retry, sends a refused evict again later, and walks the region after a
   rekey response,
 - while a rekey is open the L2 slice keeps room to walk the region, and after
-  a core reset it sends again every fill-verify and evict that got no
-  response, keeps a sector whose evict got none dirty, and walks a rekey left
-  open, which software reads from REKEY_REGION and REKEY_MASK,
+  a core reset alone it sends again every fill-verify and evict that got no
+  response, follows each fill-verify sent again with the partial writes of its
+  slot taken after its first send (or one partial write of their sum), keeps a
+  sector whose evict got none dirty, and walks a rekey left open, which
+  software reads from REKEY_REGION and REKEY_MASK,
 - the cipher pipeline returns exactly one pad for every counter block, dummy
   blocks included, in order, 8 to 24 cycles after the block was taken,
 - the metadata controller answers every read with exactly one fill that holds

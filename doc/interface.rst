@@ -174,9 +174,12 @@ The L2 slice must:
   sending a fill-verify for each one it does not hold, and write each of them
   back to memory with its new tag,
 - after a core reset alone, send again every fill-verify and evict whose
-  response did not arrive. A sector whose evict lost its response stays dirty
-  in its slot and is evicted again, never dropped and filled back, because the
-  lost evict may already have bumped its counters,
+  response did not arrive. A fill-verify sent again sets its slot's
+  accumulator again, so the partial writes of that slot taken after its first
+  send, or one partial write of their sum, must be sent again after it. A
+  sector whose evict lost its response stays dirty in its slot and is evicted
+  again, never dropped and filled back, because the lost evict may already
+  have bumped its counters,
 - while a rekey is open, keep room to walk the sectors still in REKEY_MASK,
   and never fill every slot with sectors whose evicts are refused with retry,
 - after a core reset alone with a rekey open (STATUS bit 3), walk the sectors
@@ -185,8 +188,11 @@ The L2 slice must:
   have been lost. Until that walk ends every other wrap is refused with retry.
 
 An evict refused with ``l2_rsp_pass`` = 0 and ``l2_rsp_retry`` = 0 means that
-the region's major counter is exhausted. STATUS bit 2 is then set, and the
-sector cannot be written back with a valid tag until the keys are changed.
+the region's major counter is exhausted. STATUS bit 2 is then set, and no
+sector of the region can be written back with a valid tag again. A key change
+alone does not end this. The region's counters must also be restarted in the
+metadata controller under the new keys, and its counter cache entry dropped by
+a cold reset.
 
 
 Counter blocks and pads
@@ -264,7 +270,7 @@ one read at a time.
 ============= ================= ====== ======== ==========================================
 offset        name              access reset    content
 ============= ================= ====== ======== ==========================================
-0x000         CONTROL           rw     0        bit 0 enable
+0x000         CONTROL           rw     0        bit 0 enable. Other bits read 0
 0x004         STATUS            ro              see below
 0x008         COMMAND           wo              writing 1 to bit 0 clears the event
                                                 counters, the sticky error and
@@ -352,6 +358,10 @@ k     event                          edge t                        counted at
 7     dropped pad                    ``cph_pad_valid`` high        t + 2
 8     request with op 3              ``l2_req`` handshake          t + 1
 ===== ============================== ============================= ==========
+
+In the row for k = 4, a miss whose ``mdc_wb_valid`` or ``mdc_rd_valid`` a core
+reset keeps low is still counted, at the edge at which that valid would first
+have been high.
 
 An evict refused for an exhausted major sets the sticky error (STATUS bit 2)
 at the edge that the COUNTER_3 row gives for its dummy block. A dummy block
@@ -516,8 +526,15 @@ Resets
 ------
 
 A cold reset is both resets low in the same ``clk_core`` cycle, as seen after the
-reset pipelines. A reset of one domain alone affects the rest of the block as
-follows.
+reset pipelines. A cold reset loses every dirty counter, so sectors written back
+under those counters no longer verify and older copies can. It is applied only
+with the L2 slice's sectors and the metadata controller's counters reset as
+well, as at power-up. A core reset or a configuration reset meant to act alone
+must not overlap the other. The later of the two pins must fall at least four
+``clk_core`` cycles after the earlier one rises, which covers both reset
+pipelines in either order.
+
+A reset of one domain alone affects the rest of the block as follows.
 
 .. list-table::
    :header-rows: 1
@@ -565,8 +582,10 @@ follows.
      - kept, undefined after power-up
    * - AXI transaction in progress
      - unaffected
-     - lost with its response
-     - lost with its response
+     - lost with its response. A write whose AW and W handshake has taken place
+       is applied, and only its response is lost
+     - lost with its response. A write whose AW and W handshake has taken place
+       is applied, and only its response is lost
    * - pads that arrive
      - ignored while ``core_rst_n`` is low, then dropped and counted in COUNTER_7
      - handled normally
