@@ -704,7 +704,8 @@ gives 49,692 cells and 7,233 um2 of standard cells. The outline was sized from
 it by the same rule, with the taps estimated from the rows (about 81 um2): the
 core height rounded to an even number of rows and the width to whole sites at
 the aspect ratio, inside a margin that keeps the vias of the first and last
-rows' rails. The starting utilization is 46.09%. The outline is fixed as
+rows' rails. The starting utilization was 46.09% at freeze, and the current
+RTL starts at 46.03% in the same outline. The outline is fixed as
 follows, and the flow settings give these die and core boxes as constants.
 
 ============================ =========================
@@ -1136,6 +1137,8 @@ die                                 193.860 x 138.780 um
 die area                            26,903.89 um2
 starting utilization                45.88% (4,234 taps in this outline, 12,178.9 um2)
 =================================== ==========================
+
+The current RTL starts at 45.79% in this outline.
 
 The block's own outline rounded 489.4 rows to 490 by the same rule. The
 derivative's first build took 508 rows of 3,556 sites (193.104 x 138.240 um)
