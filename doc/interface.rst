@@ -298,9 +298,9 @@ The key registers have no reset and are undefined after power-up. Registers
 marked "0 (cold)" are cleared by a cold reset only. After a rekey closes,
 REKEY_MASK reads zero and the region registers keep the last region.
 
-FAIL_SLOT and COMMAND bit 1 exist in release 2.1 of the four-lane derivative
-alone. Release 1.1 and release 2.0 read 0 at 0x01C, as at any unlisted offset,
-and ignore COMMAND bit 1.
+FAIL_SLOT and COMMAND bit 1 are planned for release 2.2 of the four-lane
+derivative alone. Releases 1.x, 2.0 and 2.1 read 0 at 0x01C, as at any
+unlisted offset, and ignore COMMAND bit 1.
 
 ===== ================= ===============================================================
 bit   STATUS field      set while

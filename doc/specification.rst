@@ -1241,15 +1241,19 @@ straps (the same placement, ``scripts/ir_trial.tcl`` with the grid rebuilt).
 First-failure capture ECO
 -------------------------
 
-Release 2.1 of the four-lane derivative adds the register FAIL_SLOT, which
+Release 2.2 of the four-lane derivative is to add the register FAIL_SLOT, which
 holds the slot of the first fill-verify that failed since it was last cleared,
 so that software handling an integrity failure can find the sector. COMMAND
 bit 1 clears it alone, so the capture can be armed again without losing
 COUNTER_1. The register and the command bit are specified in the
 MADELEINE-MIE Interface, section Registers. CONFIG is unchanged. The change is
-made as a functional ECO on release 2.0's final database, and the RTL, bench
-and scripts of release 1.1 and release 2.0 stay as they are, so both still
-build unchanged and read 0 at 0x01C.
+made as a functional ECO on the derivative's final database, and the RTL,
+bench and scripts of the released levels stay as they are, so they still
+build unchanged and read 0 at 0x01C. The ECO's scripts, patches and
+sign-off configuration below were written on release 2.0's database. Release
+2.1 repairs the drop counters in the RTL and is laid out again, so the ECO
+is to be run on release 2.1's database, with the cell names of its
+``[frozen]`` table taken from that database.
 
 Hardware
 ~~~~~~~~

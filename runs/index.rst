@@ -411,3 +411,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 9,556.3 (standard cells, sign-off)
+   * - ``repair-1`` (block, repaired drop counters, commit 96e35ad)
+     - to the ECO stage, stopped: 627 router markers after its hold pass, response gate's registers on one clock buffer (188.7 ps clock slew at FF)
+     - +11.65 (final)
+     -
+     - -33.17 (final)
+     - 0
+     - 627 router violations (ECO stage)
+     - 11,958 (design area, placement)

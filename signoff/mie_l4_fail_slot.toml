@@ -2,7 +2,7 @@ include = ["signoff/mie_l4.limits.toml", "signoff/mie_shared.toml"]
 design = "design_l4_fail_slot.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# Release 2.1 of the four-lane derivative: release 2.0's final database with
+# Release 2.2 of the four-lane derivative: release 2.0's final database with
 # the first-failure capture register FAIL_SLOT, made by the ECO of
 # eco/fail_slot/ into build/mie_l4_fail_slot/ (make fail-slot-eco), whose
 # final database is the ECO's cleanup stage's. Equivalence is judged against

@@ -1,4 +1,4 @@
-# First-failure capture ECO (release 2.1 of the four-lane derivative): the
+# First-failure capture ECO (release 2.2 of the four-lane derivative): the
 # register FAIL_SLOT, made on release 2.0's final database.
 #
 # The frozen RTL, bench and scripts stay as they are. The ECO's RTL and bench
