@@ -1,9 +1,10 @@
 MADELEINE-MIE Releases
 ======================
 
-Two levels are built from this repository and both are signed off: the block
-itself (level ``mie``, three lanes) and its four-lane derivative (level
-``mie_l4``). A release is one commit, built in a clean clone and judged by
+Two levels are built from this repository: the block itself (level ``mie``,
+three lanes) and its four-lane derivative (level ``mie_l4``). Releases 1.1
+and 2.0 are signed off, and their RTL carries the drop counter fault that
+releases 1.2 and 2.1 repair. Neither of those is signed off yet. A release is one commit, built in a clean clone and judged by
 ``signoff run --release``, which applies the release bars and may leave no
 check out. Only SIGNOFF PASS is signed off. Every figure below names the run
 that made it, and every figure that rests on the SRAMs' typical-only views is
@@ -38,9 +39,19 @@ an estimate.
      - cf786ef
      - ``release-4``
      - SIGNOFF PASS
+   * - 1.2
+     - ``mie``, repaired drop counters
+     - 96e35ad (stages)
+     - ``repair-1``
+     - not run, layout stopped at the ECO stage
+   * - 2.1
+     - ``mie_l4``, repaired drop counters
+     - 770188d
+     - ``l4-repair-1``
+     - not run, sign-off failed setup
 
-Release 2.1, the first-failure capture ECO of the four-lane derivative, is in
-progress.
+Release 2.2, the first-failure capture ECO of the four-lane derivative, is
+planned on release 2.1's database.
 
 
 Frozen RTL and outline
@@ -420,6 +431,50 @@ Open at release 2.0
   RTL comparison rest on 20,000 random cycles.
 - ``make test`` took 23 min 14 s at ee558c5 (21 min 1 s at adb2400), above
   the 20-minute aim, mostly in the derivative's placement.
+
+
+Releases 1.2 and 2.1
+--------------------
+
+Two faults were found in the released RTL and constraints. A stray pad or a
+stray fill taken at the last edge before a core reset was never counted in
+COUNTER_7 or COUNTER_6, because the flag that carries each drop to the
+counters was cleared by ``core_rst_n`` one edge after its cause had been
+registered. A matching fill taken at that edge was not installed either,
+and not counted. And ``scan_en`` was held by case analysis in both sign-off
+modes, so its changes between shift and capture were timed in none. The
+locked testbench's run ``reset_core`` places a stray pad and a stray fill at
+each edge from the reset's start - 1 to start + 2.
+
+Commit 96e35ad clears both drop flags with ``cold_rst_n`` alone and counts
+every fill that is not installed. The other event flags of the counter
+cache, the finalize stage and the front end are loaded at the edge of their
+own cause, so none is cleared after its cause was taken. Shift mode leaves
+``scan_en`` free, and the flow's hold repairs free it too
+(``free_scan_enable`` in the flow's setup script). The floorplan check's
+frozen starting utilization follows the new synthesis, 46.03% and 45.79%
+in the unchanged outlines (commit 770188d). The function checks pass at
+three and four lanes, and gate-level simulation of the four-lane layout
+passes every run, ``reset_core`` among them.
+
+Open at releases 1.2 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The block's layout (run ``repair-1``) stopped at the ECO stage. The clock
+  tree stage's port-register step moved 266 late port registers up the tree
+  one by one, 77 of them onto the response gate's root buffer, whose routed
+  net gave 188.7 ps of clock slew and -33.17 ps of hold at FF. The ECO's
+  121 hold buffers then left 627 router markers. A change of that step tried
+  in scratch made the port registers' spread worse and was dropped.
+- The derivative's layout (run ``l4-repair-1``) fails setup at SS on the
+  counter cache's read gate enable (-7.88 ps), which the ECO stage's setup
+  pass repairs on estimates that miss the routed result by about 11 ps.
+- Shift mode fails setup at SS (-1,125 ps) and TT (-195 ps) on ``scan_en``,
+  whose net is buffered as a chain of 25 buffers with 3.45 ns of delay at
+  SS. The block's net is built the same way and was not timed, since its
+  layout stopped before sign-off.
+- The releases' run records and byte comparisons against releases 1.1 and
+  2.0 are not made, and ``signoff run --release`` is not run.
 
 
 Sign-off faults

@@ -419,3 +419,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 627 router violations (ECO stage)
      - 11,958 (design area, placement)
+   * - ``l4-repair-1`` (four-lane derivative, repaired drop counters, commit 770188d)
+     - ``make l4-signoff`` from an empty build folder: every project check passes, sign-off fails slack (setup -7.88 ps in func, -1,125 ps in shift at SS)
+     - -7.88 (sign-off)
+     -
+     - +5.10 (final, FF)
+     - 0
+     - 0 router violations
+     - 12,837 (design area, placement)

@@ -106,7 +106,9 @@ Other figures of the run
 
 The clock tree stage's hold repair, with ``scan_en`` free, found 2,409
 endpoints under its 10 ps margin and added 2,991 hold buffers; global
-routing added 234 more. A separate timing session on the tree stage's
+routing added 234 more. The same stage of the four-lane derivative's run
+``l4-repair-1`` added 324; why the block needs nine times as many was not
+found. A separate timing session on the tree stage's
 database (placement parasitics, both corners) counted the endpoints under
 10 ps with ``scan_en`` held at 0 and free: the only difference was 51 SE and
 TE pins, the worst at -29.2 ps, which the earlier flow never repaired.

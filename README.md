@@ -21,7 +21,9 @@ listed in [Releases](doc/releases.rst), section Pictures.
 
 ## Targets and results
 
-The block's column is release 1.1, the boundary ECO's database, built by
+Both columns are of releases signed off before the repair of the drop
+counters and of `scan_en`'s timing (see Status), so they describe layouts of
+the earlier RTL. The block's column is release 1.1, the boundary ECO's database, built by
 `make signoff` from an empty build folder in a clean clone of commit 8038686
 (run [release-2](runs/release-2.rst)). The derivative's column is release
 2.0, built by `make l4-signoff` the same way at commit cf786ef (run
@@ -58,40 +60,39 @@ typical-only views is an estimate.
 
 ## Status
 
-Both levels are signed off with the release bars. What each release built, checked, closed and
-left open is given in [Releases](doc/releases.rst).
+Neither level is signed off with the current RTL. Releases 1.1 and 2.0
+passed sign-off at their commits but carry two faults found since:
+COUNTER_6 and COUNTER_7 lose a stray fill or pad taken at the last edge
+before a core reset, and no sign-off mode timed the changes of `scan_en`.
+Commit 96e35ad repairs both: the two drop flags are cleared by a cold reset
+alone, shift mode leaves `scan_en` free, and the flow's hold repairs time
+it. The function checks pass at three and four lanes with the locked
+testbench's `reset_core` run (bench 14 of 14, coverage, mutants, four-state
+check). What each release built and left open is given in
+[Releases](doc/releases.rst).
 
-Release 1.1 (`mie`, commit 8038686, run release-2) closes the block, from
-the specification and the frozen RTL at LANES = 3 to the boundary ECO that
-brings every pin within 20 um of its cells. Open:
-
-- Hold at FF is +5.64 ps, at the ECO stage's 5 ps margin, and setup at SS
-  +14.11 ps on the `cph_ctr_ready` input, whose buffer drives 91 um away.
-- The two clocks' means differ by 4.0 ps at SS and 6.9 ps at FF.
-- The SRAM views are typical only, so the SRAM paths, the power and the IR
-  drop are estimates. Sign-off's own limits are listed in Releases,
-  section Open at release 1.1.
-- The bit-slice columns spread within their clock gates (latest sink
-  51.2 ps after the mean at SS, run boundary-3).
-- The views check covers func mode at SS and FF only.
-
-Release 2.0 (`mie_l4`, commit cf786ef, run release-4) closes the
-four-lane derivative in the outline of its rule. Open:
-
-- Hold at SS is met by 0.35 ps, and the `cph_pad_valid` input's hold at FF
-  is 4.88 ps, under the hold repair's 5 ps.
-- The two clocks' means differ by 16.6 ps at SS and 19.2 ps at FF, for a
-  cause not found.
-- Why the ECO's global router cannot read back `net7338`'s wire (RSZ-0074)
-  is not found. The ECO stage works round it.
-- The full-rate power, about 99 mW, is an estimate from the IR trial.
-- `make test` took 23 min 14 s at ee558c5, above the 20-minute aim.
-- The killed hold pass of run l4-route-2, what the reset proof shows at
-  three lanes and sign-off's own limits are listed in Releases, section
-  Open at release 2.0.
-
-Release 2.1, the first-failure capture ECO of the four-lane derivative, is
-in progress.
+- Release 1.2 (`mie`, repaired RTL) is open. Its layout
+  ([repair-1](runs/repair-1.rst)) stopped at the ECO stage: the clock tree
+  stage's port-register step put the response gate's 77 registers on one
+  clock buffer (188.7 ps of routed clock slew at FF, hold -33.17 ps), and
+  the ECO's hold repair left 627 router markers that its router did not
+  clear. The fix in the tree is not made.
+- Release 2.1 (`mie_l4`, repaired RTL) is open. Its layout
+  ([l4-repair-1](runs/l4-repair-1.rst), clean clone of 770188d, empty
+  build folder) passes every project check, the views check (1.06 ps at SS,
+  0.67 ps at FF) and gate simulation with `reset_core`, but sign-off fails
+  setup: -7.88 ps at SS in func mode on the counter cache's read gate
+  enable, and -1,125 ps at SS (-195 ps at TT) in shift mode from `scan_en`,
+  whose buffer chain takes 3.45 ns. Both misses are in `signoff/pending`.
+- The first-failure capture register FAIL_SLOT is planned as release 2.2,
+  on release 2.1's database.
+- Still open from the earlier releases: hold at the ECO stage's 5 ps margin,
+  the two clocks' means apart (16.6 ps at SS in release 2.0), the
+  typical-only SRAM views (power and IR are estimates) and sign-off's own
+  limits, listed in Releases.
+- `make test` passed in 39 min 28 s at 770188d under `nice -n 19` beside
+  two layout runs, which says nothing of its time on an idle machine (19 min
+  27 s in CI at 29febff).
 
 ## Building and testing
 
@@ -110,8 +111,9 @@ the floorplan, lane band, slice, Vt, scan shift and pin net checks and its
 early sign-off. Its parts run four at a time, the derivative's placement
 first, since it is the longest.
 
-`make signoff` builds and signs off release 1.1 and `make l4-signoff`
-release 2.0. Every other target, the build times and the repository's
+`make signoff` builds and signs off the block and `make l4-signoff` the
+four-lane derivative, from the current RTL. Releases 1.1 and 2.0 are built
+by the same targets at their own commits. Every other target, the build times and the repository's
 folders are given in the [Integration Notes](doc/integration.rst), section
 Building, and the sign-off faults in [Releases](doc/releases.rst), section
 Sign-off faults.
