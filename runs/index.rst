@@ -423,7 +423,7 @@ typical-only SRAM views and are estimates.
      - ``make l4-signoff`` from an empty build folder: every project check passes, sign-off fails slack (setup -7.88 ps in func, -1,125 ps in shift at SS)
      - -7.88 (sign-off)
      -
-     - +5.10 (final, FF)
+     - +5.10 (sign-off, FF)
      - 0
      - 0 router violations
      - 12,837 (design area, placement)

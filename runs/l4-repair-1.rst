@@ -7,8 +7,9 @@ alone, in a clean clone of commit 770188d beside the locked files, with
 ``build/`` linked to an empty folder under ``/var/cache``. ``make
 l4-signoff JOBS=8`` built every stage, the views, the clock report and the
 project's checks, and ran ``signoff run signoff/mie_l4.toml``. Every
-project check passed. Sign-off failed on three items of its slack check, so
-release 2.1 is not signed off and ``--release`` was not run.
+project check passed. Sign-off failed on three items of its slack check and
+on its comparison with the recorded figures, so release 2.1 is not signed
+off and ``--release`` was not run.
 
 Stage times from each stage's ``time.txt``, at four threads and 14 for
 detailed routing::
@@ -61,6 +62,20 @@ Sign-off (excerpt)::
         fail setup/shift/SS: -1.1253 ns (at least 0), scan_en to u_gf_array.lanes[0].u_mul.slices_q[212]$_DFF_P_/SE; 2538 of 27577 endpoints miss, by 908.3 ns in all
         fail setup/shift/TT: -0.19542 ns (at least 0), scan_en to u_gf_array.lanes[0].u_mul.slices_q[212]$_DFF_P_/SE; 139 of 27577 endpoints miss, by 16.1 ns in all
     PASS  gatesim      20 of 20 items passed, 936 s
+    PASS  faults       9 of 9 items passed, 391 s
+    FAIL  record       14 of 17 items passed, 0 s
+        fail exceptions: 1, recorded as 2 (within 0.02)
+        fail setup_slack_ns: -1.1253, recorded as 0.012753 (within 0.0178)
+        fail timed_endpoints: 46914, recorded as 37856 (within 757)
+    figures: ... cell_area_um2=9536.9 wire_length_um=4.5801e+05 power_mw=75.313 period_ns=0.889 setup_slack_ns=-1.1253 hold_slack_ns=0.005098 ...
+    SIGNOFF FAIL mie_l4 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels
+
+The run's other figures: hold +11.31 ps at SS and +5.10 ps at FF in both
+modes, setup +117.42 ps at TT and +173.93 ps at FF in func, clock slew
+50.96 ps, IR drop 1.14%, 61,272 placed cells. The recorded figures in
+``runs/signoff.csv`` are release 2.0's. Shift mode now times ``scan_en``, so
+it has 9,058 more timed endpoints and one exception fewer (its case
+analysis), and those rows are to be written again with release 2.1's run.
 
 Gate-level simulation of the routed netlist passes every run of the
 testbench, ``reset_core`` among them, so the repair holds on the layout.
@@ -97,6 +112,11 @@ never timed this tree for setup (the placement stage sets a false path on
 it at the functional clock), and its global routing and clock tree stages
 buffer it for slew and fanout alone. A tree for ``scan_en`` whose insertion
 delay fits the shift mode's budget is the fix. Hold in shift mode passes.
+
+
+With the rows of ``signoff/pending`` for these misses, ``signoff run
+signoff/mie_l4.toml --only slack,record`` on the same build reads OPEN on
+both checks.
 
 
 Not done

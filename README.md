@@ -83,7 +83,8 @@ check). What each release built and left open is given in
   0.67 ps at FF) and gate simulation with `reset_core`, but sign-off fails
   setup: -7.88 ps at SS in func mode on the counter cache's read gate
   enable, and -1,125 ps at SS (-195 ps at TT) in shift mode from `scan_en`,
-  whose buffer chain takes 3.45 ns. Both misses are in `signoff/pending`.
+  whose buffer chain takes 3.45 ns. Its figures also differ from release
+  2.0's recorded ones. These misses are in `signoff/pending`.
 - The first-failure capture register FAIL_SLOT is planned as release 2.2,
   on release 2.1's database.
 - Still open from the earlier releases: hold at the ECO stage's 5 ps margin,
