@@ -149,7 +149,11 @@ The block is fully scanned, with eight chains stitched in the layout. Chains 0
 to 6 hold ``clk_core`` flops and chain 7 holds the ``clk_cfg`` flops, on
 ``scan_in[k]`` and ``scan_out[k]``. ``scan_en`` must be 1 in shift, where it
 also opens every clock gate, and 0 in functional mode. Both clocks shift at
-200 MHz.
+200 MHz. The shift mode's SDC gives ``scan_en`` up to 2.5 ns after the mean
+``clk_core`` register arrival to change before the next tester edge. Releases
+1.1 and 2.0 do not time that change, and the four-lane layout of run
+``l4-repair-1`` misses it by 1.1 ns at SS, so the tester must give
+``scan_en`` more time than that budget until a release meets it.
 
 
 Floorplan and pins
