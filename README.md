@@ -91,9 +91,8 @@ check). What each release built and left open is given in
   the two clocks' means apart (16.6 ps at SS in release 2.0), the
   typical-only SRAM views (power and IR are estimates) and sign-off's own
   limits, listed in Releases.
-- `make test` passed in 39 min 28 s at 770188d under `nice -n 19` beside
-  two layout runs, which says nothing of its time on an idle machine (19 min
-  27 s in CI at 29febff).
+- `make test` passed in 21 min 2 s at f42e22c (clean clone, empty HOME,
+  idle machine), just above the 20-minute aim.
 
 ## Building and testing
 
