@@ -658,7 +658,12 @@ capture are timed at the tester clock through its buffer tree to every SE pin
 and clock gate test enable, and the capture cycle is timed at 5 ns as well. Its
 input delay there is 2.5 ns at most and 0 ps at least, after the mean
 ``clk_core`` register arrival. The flow repairs the hold of these paths at the
-same minimum from the clock tree stage on.
+same minimum from the clock tree stage on. Placement gives ``scan_en`` a
+balanced buffer tree after global placement: the SE pins are split at the
+median of the longer side of their box into groups of at most 24, each group
+behind one buffer, and the buffers are grouped the same way by eight, level by
+level, up to one root buffer behind the port buffer (four levels for the
+block's 8,922 pins).
 
 All flops are scan flops. Scan is inserted in the layout, not in the RTL, in
 eight chains that each stay within one clock domain. Chains 0 to 6 hold the

@@ -11,7 +11,7 @@ export FLOW_SCRIPTS
 HOOKS := $(wildcard $(addprefix flow/scripts/,scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl))
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk constraints/mie_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/mie.v flow/config.mk $(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl) $(HOOKS)
+PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl scan_enable_tree.tcl) $(HOOKS)
 
 # A stage's inputs.sha is rewritten only when the hash of its inputs' content
 # changes, so a stage reruns after a real change and never after a touch.

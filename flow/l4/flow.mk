@@ -41,7 +41,7 @@ override SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk $(L4_FILES) constraints/
 override FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/mie.v flow/config.mk $(L4_FILES) \
 	$(addprefix flow/scripts/,setup.tcl floorplan.tcl pins.tcl pdn.tcl) $(addprefix $(L4_SCRIPTS)/,pins.tcl pdn.tcl)
 override PLACE_INPUTS = $(FLOW_DIR)/floorplan/floorplan.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
-	$(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl boundary.tcl) \
+	$(addprefix flow/scripts/,setup.tcl place.tcl pins.tcl scan_enable_tree.tcl scan_swap.tcl scan_order.tcl scan_stitch.tcl slices.tcl boundary.tcl) \
 	$(addprefix $(L4_SCRIPTS)/,pins.tcl scan_stitch.tcl)
 override CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk $(L4_FILES) constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl boundary.tcl) $(L4_SCRIPTS)/scan_restitch.tcl

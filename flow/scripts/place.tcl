@@ -85,6 +85,7 @@ source $::env(FLOW_SCRIPTS)/pins.tcl
 global_placement -timing_driven -routability_driven -density $density
 
 source_hook scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
 # repair
 estimate_parasitics -placement

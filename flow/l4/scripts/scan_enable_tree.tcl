@@ -1,0 +1,1 @@
+../../scripts/scan_enable_tree.tcl
