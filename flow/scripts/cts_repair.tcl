@@ -28,7 +28,12 @@ source $::env(FLOW_SCRIPTS)/ports.tcl
 # ran from a late gate to an early one (clock-1). A gate whose registers come
 # early gets a buffer ahead of its clock pin, and a late one moves its clock
 # pin up to the net ahead of the tree buffer that drives it, wherever that
-# brings its registers nearer the mean.
+# brings its registers nearer the mean. Where the tree buffer is so slow
+# that passing it would bring the registers early by more than they are late
+# now, the gate moves up behind a buffer of its own instead (bypass): the
+# response gate of the block sat 48 ps late behind a delay buffer of the
+# tree builder that drove 61 loads (repair-1), and its registers were then
+# moved up the tree one by one onto a single buffer (ports.tcl).
 proc clock_gate_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -64,13 +69,6 @@ proc gate_deviations {} {
     }]
 }
 
-proc slow_arrival {pin} {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        return [expr {[dict get $corners ss] * 1e12}]
-    }
-    error "cts: no clock arrival at [get_full_name $pin]"
-}
-
 # A buffer with its short wire is about 25 ps at the slow corner. A round
 # decides every move from one timing update and then makes them; the
 # estimate follows each edit, since without it the estimator's state fell
@@ -80,6 +78,7 @@ set gate_buffer BUFx4_ASAP7_75t_L
 set gate_step 25.0
 set gate_added 0
 set gate_moved 0
+set gate_bypassed 0
 for {set round 0} {$round < 6} {incr round} {
     set worst 0.0
     set edits {}
@@ -96,8 +95,11 @@ for {set round 0} {$round < 6} {incr round} {
                 continue
             }
             set saving [expr {[slow_arrival $clock_pin] - [slow_arrival [get_pins [[$driver getInst] getName]/A]]}]
+            set parent [[[[$driver getInst] findITerm A] getNet] getName]
             if {$saving < 2 * $deviation} {
-                lappend edits [list move $name [[[[$driver getInst] findITerm A] getNet] getName]]
+                lappend edits [list move $name $parent]
+            } elseif {$deviation > $gate_step / 2 && $saving - $gate_step < 2 * $deviation} {
+                lappend edits [list bypass $name $parent]
             }
         }
     }
@@ -119,11 +121,20 @@ for {set round 0} {$round < 6} {incr round} {
             disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
             connect_pin [get_nets $parent] $clock_pin
             incr gate_moved
+            if {$kind eq "bypass"} {
+                estimate_parasitics -placement
+                lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+                set buffer_name cts_gate_bypass_$gate_bypassed
+                insert_buffer -load_pins $clock_pin -buffer_cell $gate_buffer \
+                    -location [list [ord::dbu_to_microns [expr {$x - 1000}]] [ord::dbu_to_microns $y]] \
+                    -buffer_name $buffer_name -net_name $buffer_name
+                incr gate_bypassed
+            }
         }
         estimate_parasitics -placement
     }
 }
-puts "cts: $gate_added delay buffers ahead of clock gates, $gate_moved gates moved up the tree"
+puts "cts: $gate_added delay buffers ahead of clock gates, $gate_moved gates moved up the tree, $gate_bypassed of them behind a buffer of their own"
 
 # the two trees balanced
 # clk_cfg reaches a few hundred registers and clk_core eight thousand, so the

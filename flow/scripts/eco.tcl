@@ -43,12 +43,17 @@ read_spef $source.spef
 set ::clock_tree_built 1
 read_sdc constraints/mie_func.sdc
 
-# Setup is repaired to a margin of 3 ps at the slow corner. Hold is repaired
-# to 5 ps at the fast corner: rerouting after the repair moved the repaired
-# endpoints by under 0.1 ps (eco-2), and the rest is left to the top level,
-# whose flat timing sees this block's inputs and clock pins through its own
-# wires.
-if {$pass in {setup boundary}} {
+# Setup is repaired to a margin of 12 ps at the slow corner: the repair
+# reads global route estimates for the nets it touches, and on the read gate
+# enable of the derivative a 3 ps margin (+4.60 ps estimated) ended at -7.88
+# ps once routed (l4-repair-1). Hold is repaired to 5 ps at the fast corner:
+# rerouting after the repair moved the repaired endpoints by under 0.1 ps
+# (eco-2), and the rest is left to the top level, whose flat timing sees this
+# block's inputs and clock pins through its own wires.
+if {$pass eq "setup"} {
+    set margin 12
+    set slack [worst_slack -max]
+} elseif {$pass eq "boundary"} {
     set margin 3
     set slack [worst_slack -max]
 } else {

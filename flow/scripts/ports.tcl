@@ -135,13 +135,24 @@ proc buffer_bare_ports {stage} {
     puts "$stage: $buffered port buffers"
 }
 
+# clock arrival at a pin at the slow corner, in ps
+proc slow_arrival {pin} {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        return [expr {[dict get $corners ss] * 1e12}]
+    }
+    error "cts: no clock arrival at [get_full_name $pin]"
+}
+
 # Port register clock arrivals
 # A port register is held to 5% of the period from its clock's mean arrival.
 # The tree builder balances branches behind a clock gate coarsely, and the
 # output registers behind the response gate come 44 to 46 ps early at the
 # slow corner (route-6). An early register's clock pin moves behind a new
 # buffer on its leaf net; a late one moves up to the net ahead of its leaf
-# buffer. The aim is 4% of the period.
+# buffer, unless that net already has parent_pin_limit pins or passing the
+# leaf buffer would bring it early by more than it is late: one register
+# 35.8 ps late came 43.7 ps early that way (trial of repair-2's flow). The
+# aim is 4% of the period.
 proc balance_port_registers {stage} {
     set block [ord::get_db_block]
     set registers [port_registers]
@@ -149,6 +160,10 @@ proc balance_port_registers {stage} {
     report_port_skew $registers $stage "before"
     set skew_buffer BUFx4_ASAP7_75t_L
     set skew_added 0
+    # A net ahead of a leaf takes late registers up to this many pins: moved
+    # one by one, 77 registers once came to 86 pins on one BUFx12, with
+    # 188.7 ps of routed clock slew (repair-1).
+    set parent_pin_limit 24
     foreach clock {clk_core clk_cfg} {
         set aim [expr {0.04 * [get_property [get_clocks $clock] period]}]
         set early [dict create]
@@ -169,6 +184,17 @@ proc balance_port_registers {stage} {
                     if {[$input isInputSignal]} {
                         set parent [$input getNet]
                     }
+                }
+                set saving [expr {[slow_arrival $pin] - [slow_arrival [get_pins [[$driver getInst] getName]/A]]}]
+                if {$saving >= 2 * $deviation} {
+                    puts [format "$stage: %s %.1f ps late, left: passing its leaf buffer saves %.1f ps" \
+                        [get_full_name $pin] $deviation $saving]
+                    continue
+                }
+                if {[llength [$parent getITerms]] >= $parent_pin_limit} {
+                    puts [format "$stage: %s %.1f ps late, left: %s has %d pins" [get_full_name $pin] $deviation \
+                        [$parent getName] [llength [$parent getITerms]]]
+                    continue
                 }
                 $iterm disconnect
                 $iterm connect $parent
