@@ -144,7 +144,8 @@ proc build_scan_enable_tree {} {
             # of the 9,000-pin net again at each call, and in the placement
             # stage it did not finish the first level in six minutes.
             set inst [odb::dbInst_create $block $master $name]
-            set output_net [odb::dbNet_create $block $name]
+            # a net may not share its instance's name in the Verilog netlist
+            set output_net [odb::dbNet_create $block ${name}_net]
             if {$inst eq "NULL" || $output_net eq "NULL"} {
                 error "scan_enable_tree: buffer $name was not made"
             }
