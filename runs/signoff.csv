@@ -34,15 +34,15 @@ mie_boundary,wire_length_um,438399
 mie_l4,bench_cycles,6447
 mie_l4,bench_lanes,4
 mie_l4,bench_sectors_per_kcycle,1000
-mie_l4,cell_area_um2,9556.32
+mie_l4,cell_area_um2,9583.46
 mie_l4,core_area_um2,26545.8
 mie_l4,die_area_um2,26903.9
 mie_l4,excepted_endpoints,0
-mie_l4,exceptions,2
-mie_l4,hold_slack_ns,0.000354
+mie_l4,exceptions,1
+mie_l4,hold_slack_ns,0.004269
 mie_l4,period_ns,0.889
-mie_l4,power_mw,75.2795
-mie_l4,setup_slack_ns,0.012753
-mie_l4,synth_cells,56760
-mie_l4,timed_endpoints,37856
-mie_l4,wire_length_um,455829
+mie_l4,power_mw,75.4283
+mie_l4,setup_slack_ns,0.00915
+mie_l4,synth_cells,56507
+mie_l4,timed_endpoints,46914
+mie_l4,wire_length_um,464804
