@@ -427,3 +427,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 12,837 (design area, placement)
+   * - ``l4-repair-2`` (release 2.1, four-lane derivative, scan_en tree and 12 ps ECO setup margin, stage inputs of commit 6783a6f)
+     - ``make l4-signoff`` in the working build folder, ``signoff run --record`` and ``--release`` at c94d224: SIGNOFF PASS
+     - +9.15 (sign-off)
+     - 0
+     - +4.27 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 12,875 (design area, placement)
