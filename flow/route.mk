@@ -14,7 +14,11 @@ ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk constraints/mie_func.sdc
 FINAL_INPUTS = $(FLOW_DIR)/route/route.odb flow/config.mk constraints/mie_func.sdc $(addprefix flow/scripts/,setup.tcl finish.tcl gds.tcl)
 VIEWS_INPUTS = $(FLOW_DIR)/boundary/boundary.odb $(FLOW_DIR)/place/slices.rpt flow/config.mk constraints/mie_func.sdc constraints/mie_shift.sdc \
 	$(addprefix flow/scripts/,setup.tcl views.tcl view_derates.tcl slices_view.tcl)
-ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
+SLEW_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk constraints/mie_func.sdc \
+	$(addprefix flow/scripts/,setup.tcl gds.tcl slew.tcl)
+# the ECO stage's starting database
+ECO_SOURCE ?= $(FLOW_DIR)/route/slew
+ECO_INPUTS = $(ECO_SOURCE).odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl)
 REPORT_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl report.tcl ports.tcl)
@@ -106,13 +110,27 @@ $(FLOW_DIR)/views/mie_%.lib: $(FLOW_DIR)/views/mie.spef
 		|| (tail -20 $(@D)/$*.log; exit 1)
 	@grep "^views:" $(@D)/$*.log
 
+# transitions over the limit on the routed database, at SS, TT and FF
+$(FLOW_DIR)/route/slew.sha: $(SLEW_INPUTS) FORCE
+	$(update_stamp)
+
+$(FLOW_DIR)/route/slew.gds: $(FLOW_DIR)/route/slew.sha
+	env time -f "slew: %e s" -o $(@D)/slew_time.txt \
+	env MIE_CORNERS="ss tt ff" MIE_SLEW_SOURCE=$(FLOW_DIR)/route/final \
+	$(STAGE_RUN) flow/scripts/slew.tcl > $(@D)/slew.log 2>&1 \
+		|| (tail -20 $(@D)/slew.log; exit 1)
+	@cat $(@D)/slew_time.txt
+	@grep "^slew:" $(@D)/slew.log
+
+$(FLOW_DIR)/route/slew.odb $(FLOW_DIR)/route/slew.spef: $(FLOW_DIR)/route/slew.gds
+
 # timing repair on the routed database
 $(FLOW_DIR)/eco/inputs.sha: $(ECO_INPUTS) FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/eco/eco.gds: $(FLOW_DIR)/eco/inputs.sha
 	env time -f "eco setup: %e s" -o $(@D)/setup_time.txt \
-	env MIE_CORNERS=ss MIE_ECO_PASS=setup MIE_ECO_SOURCE=$(FLOW_DIR)/route/final \
+	env MIE_CORNERS=ss MIE_ECO_PASS=setup MIE_ECO_SOURCE=$(ECO_SOURCE) \
 	$(STAGE_RUN) flow/scripts/eco.tcl > $(@D)/setup.log 2>&1 \
 		|| (tail -20 $(@D)/setup.log; exit 1)
 	env time -f "eco hold: %e s" -o $(@D)/time.txt \

@@ -47,6 +47,8 @@ override CTS_INPUTS = $(FLOW_DIR)/place/place.odb flow/config.mk $(L4_FILES) con
 	$(addprefix flow/scripts/,setup.tcl cts.tcl scan_order.tcl scan_restitch.tcl boundary.tcl) $(L4_SCRIPTS)/scan_restitch.tcl
 override ROUTE_INPUTS = $(FLOW_DIR)/route/grt.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl route.tcl)
+# The derivative's transitions are repaired after the ECO stage (drc stage).
+ECO_SOURCE := $(FLOW_DIR)/route/final
 override ECO_INPUTS = $(FLOW_DIR)/route/final.odb flow/config.mk $(L4_FILES) flow/l4/routing.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl ports.tcl gds.tcl) $(addprefix $(L4_SCRIPTS)/,eco_retry.sh eco_unwire.tcl)
 
