@@ -282,7 +282,9 @@ sign-off run.
      - content
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``,
        ``final``, ``eco``
-     - the stages of the block's flow
+     - the stages of the block's flow. The slew stage
+       (``build/mie/route/slew.gds``) runs between ``final`` and ``eco``
+       and repairs transitions over the limits on the routed database
    * - ``make report``
      - the ECO stage's timing, one corner a session
    * - ``make boundary``, ``boundary-report``

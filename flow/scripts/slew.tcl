@@ -178,6 +178,7 @@ dict for {net_name net} $split_nets {
 }
 
 # a clock buffer at each register whose clock pin is over the limit
+set clock_repairs {}
 set clock_master [[ord::get_db] findMaster $clock_buffer_cell]
 foreach entry $clock_pins {
     lassign $entry name slew
@@ -192,14 +193,35 @@ foreach entry $clock_pins {
     }
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $buffer_net
     $iterm disconnect
     $iterm connect $buffer_net
+    lappend clock_repairs $iterm
     lassign [$register getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend clones $buffer
     dict set rerouted [$clock_net getName] $clock_net
     puts [format "slew: %s (%.1f ps) gets %s on %s" $name $slew $buffer_name [$clock_net getName]]
+}
+
+# An undriven clock pin has no transition to report, so each repaired pin
+# must reach its new buffer's output.
+foreach iterm $clock_repairs {
+    set drivers {}
+    foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            lappend drivers [$pin getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ne $clock_buffer_cell} {
+        error "slew: [[$iterm getInst] getName] clock pin is not driven by its buffer"
+    }
+}
+foreach clone $clones {
+    if {[[$clone findITerm Y] getNet] eq "NULL" || [[$clone findITerm A] getNet] eq "NULL"} {
+        error "slew: [$clone getName] is not connected"
+    }
 }
 
 # the clones are legalized among locked cells
@@ -279,5 +301,6 @@ set left [slew_violators]
 set clock_left [clock_violators $clock_slew_limit]
 puts "slew: [llength $left] pins over the limit and [llength $clock_left] register clock pins over $clock_slew_limit ps after the repair"
 if {[llength $left] || [llength $clock_left]} {
+    file delete $slew_dir/slew.gds
     error "slew: pins over the limit remain: [join [lrange [concat $left $clock_left] 0 9] {, }]"
 }
