@@ -23,11 +23,11 @@ start = "build/mie/eco/eco.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 reason = "the boundary ECO adds and moves cells at the pins and keeps the function, the ports, the pin shapes and order, and the outline"
 
-# the pin net check on the ECO stage's database, whose pins reach up to
-# 123.4 um (clk_core) and 91.2 um (cph_ctr_ready)
+# the pin net check on the ECO stage's database, where 34 pins reach beyond
+# 20 um, up to 132.8 um (clk_core) and 91.2 um (cph_ctr_ready)
 [[fault]]
-name = "pin_nets_of_release_1_0"
+name = "pin_nets_of_eco_database"
 build = "cp build/mie/eco/eco.odb build/mie/boundary/boundary.odb"
 needs = ["build/mie/eco/eco.odb", "build/mie/boundary/boundary.odb"]
 command = "make check-pins-as-built"
-says = "check_pins: FAIL, 58 ports reach beyond 20 um"
+says = "check_pins: FAIL, 34 ports reach beyond 20 um"

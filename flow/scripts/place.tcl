@@ -40,7 +40,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 run_strict {^\[(?:WARNING|ERROR) STA-.*$} read_sdc constraints/mie_func.sdc
 
 # The flow leaves the test enable free so that the shift paths get their hold
-# repair here as well. Each sign-off mode holds it by case analysis.
+# repair here as well. Functional mode holds it by case analysis, and shift
+# mode leaves it free.
 unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only between shift and capture, at the tester's pace, so its
