@@ -435,3 +435,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 12,875 (design area, placement)
+   * - ``repair-2`` (block, repaired RTL, scan_en tree, slew stage, commit ae70a0b)
+     - ``make signoff`` in the working build folder; ``signoff run signoff/mie.toml --release``: SIGNOFF PASS on the ECO database; the boundary ECO's database fails electrical (137 pins at 430 ps on the l2_req_slot port buffers' nets)
+     - +12.01 (sign-off)
+     - 0
+     - +5.08 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 11,996 (design area, placement)
