@@ -256,4 +256,7 @@ flop's orientation (``u_finalize.g_entry[16].stored_value[54]``, FN against
 N), so its placement does not repeat exactly. ``signoff run
 signoff/mie_boundary.toml --release`` was not run.
 
-
+The slew stage repeats the routing, filler, database and extraction steps
+of the ECO and drc stage scripts, and the median split of the ``scan_en``
+tree script. Moving them into shared procedures changes the inputs of
+every stage that sources them, and is left for the next full rebuild.

@@ -75,8 +75,9 @@ stage repaired two transitions of the routed database. `signoff run
 signoff/mie_boundary.toml` fails electrical on the boundary ECO's
 database: the `l2_req_slot` port buffers, moved to their pins, drive their
 loads up to 95 um away, and 137 pins reach 430 ps against 320 ps at SS.
-That miss is in `signoff/pending`, and every other check of that run and
-every project check pass. Its stages also ran in the working build folder,
+That miss is in `signoff/pending`. The run's faults check failed on a
+fault whose expected text still counted release 1.0's pins and passes 8 of
+8 with the text corrected, and every project check passes. Its stages also ran in the working build folder,
 and a clean clone placed one flop of the block in another orientation, so
 the block's placement does not repeat exactly.
 
@@ -88,10 +89,10 @@ the block's placement does not repeat exactly.
   the two clocks' means apart (8.1 ps at SS and 16.0 ps at FF in release
   2.1), the typical-only SRAM views (power and IR are estimates) and
   sign-off's own limits, listed in [Releases](doc/releases.rst).
-- `make test` passed in 36 min 49 s at c94d224 in a clean clone with an
-  empty HOME, while the block's stages and a sign-off run shared the
-  machine. On an idle machine it took 21 min 2 s at f42e22c, just above
-  the 20-minute aim.
+- `make test` passed in 34 min 49 s at 38d1dda in a clean clone with an
+  empty HOME, on a machine with no other flow run, above the 20-minute aim
+  (21 min 2 s at f42e22c). The scan-shift simulations of the two placed
+  netlists took 321 s and 349 s; the cause of the rise was not analysed.
 
 ## Building and testing
 
