@@ -6,6 +6,9 @@
 
 # longest reach in um from a signal pin to the cells on its net
 PIN_NET_BOUND := 20
+# most loads of a port cell that moves to its pin; a port cell with more stays
+# among its loads and the pin gets a buffer (boundary.tcl gives the figures)
+PORT_CELL_LOADS := 8
 # the clk_core entry buffer, for the trunk to the root buffer and the
 # register tree's first buffer
 CLOCK_ENTRY_BUFFER := BUFx12_ASAP7_75t_L
@@ -13,7 +16,7 @@ CLOCK_ENTRY_BUFFER := BUFx12_ASAP7_75t_L
 BOUNDARY_DIR := $(FLOW_DIR)/boundary
 BOUNDARY_INPUTS = $(FLOW_DIR)/eco/eco.odb flow/config.mk flow/boundary.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl eco.tcl boundary.tcl ports.tcl gds.tcl)
-BOUNDARY_RUN = env MIE_ECO_DIR=$(BOUNDARY_DIR) MIE_PIN_NET_BOUND=$(PIN_NET_BOUND) MIE_ENTRY_BUFFER=$(CLOCK_ENTRY_BUFFER) $(STAGE_RUN)
+BOUNDARY_RUN = env MIE_ECO_DIR=$(BOUNDARY_DIR) MIE_PIN_NET_BOUND=$(PIN_NET_BOUND) MIE_PORT_CELL_LOADS=$(PORT_CELL_LOADS) MIE_ENTRY_BUFFER=$(CLOCK_ENTRY_BUFFER) $(STAGE_RUN)
 BOUNDARY_REPORT_INPUTS = $(BOUNDARY_DIR)/boundary.odb flow/config.mk constraints/mie_func.sdc \
 	$(addprefix flow/scripts/,setup.tcl report.tcl ports.tcl)
 

@@ -99,9 +99,15 @@ proc boundary_clock_entry {clock buffer_cell} {
 }
 
 # Port cells at the pins. An input whose net has one load that is a buffer or
-# a delay cell, and an output whose net has only its driver and that is a
-# buffer, have that cell moved to the pin. Any other port beyond the bound
-# gets a buffer at the pin. Returns the cells moved or added.
+# a delay cell driving at most max_loads cells, and an output whose net has
+# only its driver and that is a buffer, have that cell moved to the pin. Any
+# other port beyond the bound gets a buffer at the pin, and a port cell with
+# more loads stays among them. Returns the cells moved or added.
+#
+# In repair-2 every port cell was moved. The l2_req_slot input buffers, each
+# with 33 loads spread over 94 um, then drove them from the pin, 87 um away,
+# and reached 430 ps of transition at SS against the SDC's 320 ps once
+# routed; the moved cells with one to five loads reached at most 274 ps.
 #
 # At the pin, an input's cell drives the wire that the top's driver drove
 # before, which the SDC models as input_cell (BUFx4_ASAP7_75t_L). A moved
@@ -110,7 +116,7 @@ proc boundary_clock_entry {clock buffer_cell} {
 # from the pin with a 191 ps transition and left the block's one setup path
 # under 20 ps (+4.02 ps at SS). Delay cells keep their size, which hold
 # repair chose. An output's cell drives the pin alone.
-proc boundary_port_cells {bound input_cell output_cell} {
+proc boundary_port_cells {bound max_loads input_cell output_cell} {
     set block [ord::get_db_block]
     set touched {}
     set moved 0
@@ -125,7 +131,7 @@ proc boundary_port_cells {bound input_cell output_cell} {
         set net [$port getNet]
         set iterms [$net getITerms]
         set inst [[lindex $iterms 0] getInst]
-        if {[llength $iterms] == 1 && [is_buffer $inst]} {
+        if {[llength $iterms] == 1 && [is_buffer $inst] && [cell_loads $inst] <= $max_loads} {
             set master [$inst getMaster]
             set note ""
             if {[$port getIoType] eq "INPUT" && [string match BUF* [$master getName]]
@@ -142,6 +148,7 @@ proc boundary_port_cells {bound input_cell output_cell} {
             puts [format "boundary: %s %s, %.1f um from its pin, moves to it%s" [$port getName] [$inst getName] $reach $note]
             continue
         }
+        set first $inst
         set buffer_cell [expr {[$port getIoType] eq "OUTPUT" ? $output_cell : $input_cell}]
         lassign [location_at_pin $port [[ord::get_db] findMaster $buffer_cell]] x y
         set name boundary_port_[string map {[ _ ] _} [$port getName]]
@@ -156,10 +163,26 @@ proc boundary_port_cells {bound input_cell output_cell} {
         set inst [port_cell $port]
         lappend touched $inst
         incr added
-        puts [format "boundary: %s, %.1f um to its farthest cell, gets %s at its pin" [$port getName] $reach [$inst getName]]
+        set note ""
+        if {[llength $iterms] == 1 && [is_buffer $first]} {
+            set note ", [$first getName] stays with its [cell_loads $first] loads"
+        }
+        puts [format "boundary: %s, %.1f um to its farthest cell, gets %s at its pin%s" [$port getName] $reach [$inst getName] $note]
     }
     puts "boundary: $moved port cells moved to their pins ($resized resized), $added buffers added, bound $bound um"
     return $touched
+}
+
+# The number of cell and port pins that a cell's outputs drive
+proc cell_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+    }
+    return $loads
 }
 
 # The largest reach of any switching port, with its name
@@ -191,7 +214,7 @@ proc boundary_routing_layers {} {
 # flow/boundary.mk
 proc boundary_cells {} {
     set touched [list [boundary_clock_entry clk_core $::env(MIE_ENTRY_BUFFER)]]
-    lappend touched {*}[boundary_port_cells $::env(MIE_PIN_NET_BOUND) BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L]
+    lappend touched {*}[boundary_port_cells $::env(MIE_PIN_NET_BOUND) $::env(MIE_PORT_CELL_LOADS) BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L]
     return $touched
 }
 
