@@ -814,7 +814,12 @@ keeps each pin one cell close:
   its term was 0.09 ps at SS and 0.20 ps at FF.
 - Every other switching port whose pin reaches a cell on its net further than
   the bound has that cell moved to the pin if it is the port's buffer or
-  delay cell alone on the net, or a buffer added at the pin otherwise. At
+  delay cell alone on the net and drives at most eight cells, or a buffer
+  added at the pin otherwise. A port cell with more loads stays among them:
+  moved to the pin, each ``l2_req_slot`` input buffer drove its 33 loads,
+  spread over 94 um, from 87 um away and reached 430 ps of transition at SS
+  against the SDC's 320 ps (repair-2), where the moved cells with one to
+  five loads reached at most 274 ps. At
   the pin an input's cell drives the wire that the top's driver drove, which
   the SDC models as a ``BUFx4``, so a moved input buffer smaller than that
   takes its size and an added one is a ``BUFx4``; delay cells keep the size
