@@ -199,12 +199,14 @@ reaches it only at its pins.
 Every switching pin reaches the cells on its net within 20 um, the bound
 of the MADELEINE-MIE Specification, section Floorplan, so that a top's
 lumped view of the pin holds (``scripts/check_pins.tcl``; farthest
-19.8 um, ``cph_ctr_block[51]``). On release 1.0's database 58 pins reached
-further, up to 123.4 um (``clk_core``) and 91.2 um (``cph_ctr_ready``).
-The boundary ECO added the ``clk_core`` entry buffer at its pin and moved
-the port cells of the other 57 to their pins, where they now lie within
-5.6 um; the four moved input buffers that were smaller than the SDC's
-driver took its size, ``BUFx4_ASAP7_75t_L``. Tied outputs and unread
+19.8 um, ``mdc_wb_data[37]``, release 1.2, run repair-3). On the ECO
+stage's database 34 pins reach further, up to 132.8 um (``clk_core``) and
+91.2 um (``cph_ctr_ready``). The boundary ECO of release 1.2 added the
+``clk_core`` entry buffer at its pin, moved 26 port cells to their pins
+(three input buffers smaller than the SDC's driver took its size,
+``BUFx4_ASAP7_75t_L``), and gave seven ``l2_req_slot`` pins a
+``BUFx4_ASAP7_75t_L`` of their own, since their input buffers drive 33
+loads each and stay among them. Tied outputs and unread
 inputs (119 pins) have no switching net and are left out.
 
 

@@ -4,7 +4,8 @@ MADELEINE-MIE Releases
 Two levels are built from this repository: the block itself (level ``mie``,
 three lanes) and its four-lane derivative (level ``mie_l4``). Releases 1.1
 and 2.0 are signed off, and their RTL carries the drop counter fault that
-releases 1.2 and 2.1 repair. Release 2.1 is signed off with the repaired RTL, and release 1.2 is not. A release is one commit, built by
+releases 1.2 and 2.1 repair. Releases 1.2 and 2.1 are signed off with the
+repaired RTL. A release is one commit, built by
 ``make signoff`` or ``make l4-signoff`` and judged by ``signoff run
 --release``, which applies the release bars and may leave no
 check out. Only SIGNOFF PASS is signed off. Every figure below names the run
@@ -45,13 +46,18 @@ an estimate.
      - 96e35ad (stages)
      - ``repair-1``
      - not run, layout stopped at the ECO stage
-   * - 1.2
+   * - 1.2, second attempt
      - ``mie``, repaired drop counters, the ECO stage's and the boundary
        ECO's databases
      - ae70a0b
      - ``repair-2``
      - SIGNOFF PASS on the ECO stage's database; the boundary ECO's
        failed its electrical check
+   * - 1.2
+     - ``mie``, repaired drop counters, the boundary ECO's database
+     - 4807204 (stages of 2c7ed0d)
+     - ``repair-3``
+     - SIGNOFF PASS
    * - 2.1, first attempt
      - ``mie_l4``, repaired drop counters
      - 770188d
@@ -473,38 +479,42 @@ passes every run, ``reset_core`` among them.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is the block's layout of run ``repair-2``, and it is not
-signed off. ``signoff run signoff/mie.toml --release`` on the ECO stage's
-database gave SIGNOFF PASS at commit ae70a0b, but ``signoff run
-signoff/mie_boundary.toml --record`` on the boundary ECO's database failed
-its electrical check: the boundary ECO moves the port buffers of
-``l2_req_slot`` to their pins, and the buffer of ``l2_req_slot[0]`` now
-drives 33 loads up to 95 um away, so 137 pins reach 430 ps against 320 ps
-at SS. The boundary ECO does not repair transitions, and the slew stage
-runs before it. The miss is in ``signoff/pending``.
+Release 1.2 is the block's boundary ECO database of run ``repair-3``, built
+by ``make signoff`` from an empty build folder in a clean clone of commit
+2c7ed0d and judged at commit 4807204, whose later changes touch no stage
+input: ``signoff run signoff/mie_boundary.toml --release`` gave SIGNOFF
+PASS (31 checks passed; antenna, rebuilt and levels not applicable), with
+``signoff/pending`` empty.
 
-The flow changes of release 2.1 apply to the block, and a slew stage
-between the final and ECO stages repairs two transitions of its routed
-database. ``net8594``, a BUFx24 with 89 loads routed as a chain through
-them, reached 359 ps at its far loads at FF against 320 ps, and the stage
-splits it into four groups, three of them on BUFx12 clones. The reset
-synchronizer's first flop, at the east edge, hung on a branch of the
-register tree 70 um from its driver (115.5 ps of clock transition), and the
-stage gives it a BUFx4 of its own.
+Two flow changes separate it from release 1.1's flow, besides those of
+release 2.1. A slew stage between the final and ECO stages repairs two
+transitions of the routed database: ``net8594``, a BUFx24 with 89 loads
+routed as a chain through them, reached 359 ps at its far loads at FF
+against 320 ps, and the stage splits it into four groups, three of them on
+BUFx12 clones; the reset synchronizer's first flop, at the east edge, hung
+on a branch of the register tree 70 um from its driver (115.5 ps of clock
+transition), and the stage gives it a BUFx4 of its own. The boundary ECO
+moves a port cell to its pin only when it drives at most eight cells. In
+run ``repair-2``, where every port cell moved, the ``l2_req_slot`` input
+buffers drove their 33 loads from the pins and reached 430 ps against
+320 ps at SS; in ``repair-3`` the seven with 33 loads stay among them and
+each pin gets a ``BUFx4``.
 
-On the ECO stage's database the figures are setup +12.01 ps at SS
-(+1,861.3 ps in shift mode), hold +5.08 ps at FF, 55,480 placed cells
-(8,719.8 um2), 73.64 mW, IR drop 1.38% on VDD and 1.49% on VSS, clock slew
-47.8 ps at most and a ``clk_core`` port-register skew of 38.7 ps at SS.
-On the boundary ECO's database setup is +12.22 ps and hold +5.35 ps.
+The figures of the release run are setup +12.23 ps at SS (+1,861.3 ps in
+shift mode), hold +5.30 ps at FF and +19.56 ps at SS, 55,489 placed cells
+(8,720.9 um2, 52.11% of the core), 73.68 mW, IR drop 1.38% on VDD and
+1.49% on VSS, clock slew 47.8 ps at most, a ``clk_core`` port-register
+skew of 34.9 ps at SS, and the largest data transition 290 ps at SS. The
+views check passes with 1.86 ps at SS and 1.14 ps at FF. Against the ECO
+stage's database the boundary ECO added 9 cells, resized 4, moved 27 and
+routed 124 nets again, and kept the logic, ports, pins, pin order and
+outline.
 
-The stages ran in the working checkout's build folder with every stage
-input equal to the content of commit 9450d9c's files, not from an empty
-folder in a clean clone. In a clean clone of c94d224, ``make test`` built a
-placed block that differs from this run's in the orientation of one flop
-(``u_finalize.g_entry[16].stored_value[54]``, FN against N), so the block's
-placement does not repeat exactly, and a clean rebuild would give a
-slightly different layout that has not been signed off.
+The clean rebuild repeated ``repair-2`` byte for byte up to the ECO
+stage's database (synthesis netlist, placed, clock tree, routed, slew and
+ECO databases), and its boundary database is byte for byte that of a
+trial of the new boundary ECO on ``repair-2``'s ECO database at ten router
+threads.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -533,14 +543,15 @@ later stages were not rebuilt in a clean clone.
 Open at releases 1.2 and 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.2's boundary database fails the transition limit on the
-  ``l2_req_slot`` port buffers' nets (137 pins, 430 ps at SS). A repair in
-  the boundary ECO, then its views, checks and sign-off, is the next work.
 - The slew stage cannot split a net whose name holds brackets, and stops
   when it meets one. On a bad input (a 150 ps transition limit) it stopped
   on such a net before its own test of the drivers was reached.
-- The block's clk_core port-register skew is 38.7 ps at SS against
-  44.45 ps.
+- The block's clk_core port-register skew is 34.9 ps at SS against
+  44.45 ps on release 1.2's database (38.7 ps on its ECO stage's).
+- The boundary ECO's limit of eight loads rests on one run: moved cells
+  with one to five loads stayed under 274 ps and those with 33 reached
+  430 ps (``repair-2``). No moved port cell with six to eight loads has
+  been routed.
 - The derivative's clock slew reaches 58.15 ps against the 60 ps limit, and
   its hold at SS fell from +11.31 ps (``l4-repair-1``) to +4.92 ps. No
   stage keeps a margin on either.
@@ -642,8 +653,7 @@ Pictures
        ``release-4``
      -
    * - ``doc/images/mie_final.png``
-     - boundary ECO's database of run ``repair-2`` (release 1.2, not
-       signed off)
+     - boundary ECO's database of run ``repair-3`` (release 1.2)
      - ``scripts/layout_picture.py``
    * - ``doc/images/mie_l4_final.png``
      - final database of run ``l4-repair-2`` (the drc stage's), release 2.1

@@ -443,3 +443,11 @@ typical-only SRAM views and are estimates.
      - 0
      - 0 router violations
      - 11,996 (design area, placement)
+   * - ``repair-3`` (release 1.2, block, boundary ECO with a load limit, clean rebuild of 2c7ed0d)
+     - ``make signoff`` from empty; ``signoff run signoff/mie_boundary.toml --release`` at 4807204: SIGNOFF PASS
+     - +12.23 (sign-off)
+     - 0
+     - +5.30 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 11,996 (design area, placement)

@@ -18,19 +18,19 @@ mie,wire_length_um,418020
 mie_boundary,bench_cycles,6443
 mie_boundary,bench_lanes,3
 mie_boundary,bench_sectors_per_kcycle,750
-mie_boundary,cell_area_um2,8720.4
+mie_boundary,cell_area_um2,8720.91
 mie_boundary,core_area_um2,24504.6
 mie_boundary,die_area_um2,24848.7
 mie_boundary,excepted_endpoints,0
 mie_boundary,exceptions,1
-mie_boundary,hold_slack_ns,0.005349
+mie_boundary,hold_slack_ns,0.005299
 mie_boundary,period_ns,0.889
-mie_boundary,power_mw,73.7127
+mie_boundary,power_mw,73.6812
 mie_boundary,sectors_per_kcycle_at_4_lanes,1000
-mie_boundary,setup_slack_ns,0.012217
+mie_boundary,setup_slack_ns,0.012227
 mie_boundary,synth_cells,49562
 mie_boundary,timed_endpoints,46236
-mie_boundary,wire_length_um,418053
+mie_boundary,wire_length_um,418059
 mie_l4,bench_cycles,6447
 mie_l4,bench_lanes,4
 mie_l4,bench_sectors_per_kcycle,1000

@@ -8,8 +8,8 @@ neighboring AES block computes from a counter block. Partial writes update a
 per-slot partial tag through a one-cycle read-XOR-write loop, fills are
 verified against the tag read from memory, and evicts emit a fresh tag under a
 bumped counter from a 512-entry counter cache. The block is hardened flat in
-ASAP7 at 1.125 GHz (889 ps), with 49,686 standard cells from synthesis and
-55,025 after the boundary ECO (release 1.1, run release-2), two `fakeram_256x128`
+ASAP7 at 1.125 GHz (889 ps), with 49,562 standard cells from synthesis and
+55,489 after the boundary ECO (release 1.2, run repair-3), two `fakeram_256x128`
 counter banks and four `fakeregfile_128x64` accumulator banks.
 
 ![outline](doc/images/mie_outline.svg)
@@ -21,40 +21,40 @@ listed in [Releases](doc/releases.rst), section Pictures.
 
 ## Targets and results
 
-The block's column is release 1.1, the boundary ECO's database of the
-earlier RTL, built by `make signoff` from an empty build folder in a clean
-clone of commit 8038686 (run [release-2](runs/release-2.rst)), since
-release 1.2 is not signed off (see Status).The derivative's column is release 2.1, the repaired RTL,
+The block's column is release 1.2, the boundary ECO's database of the
+repaired RTL, built by `make signoff` from an empty build folder in a clean
+clone of commit 2c7ed0d and judged at commit 4807204 (run
+[repair-3](runs/repair-3.rst)). The derivative's column is release 2.1, the repaired RTL,
 judged at commit c94d224 (run [l4-repair-2](runs/l4-repair-2.rst)). Each
 figure is from its column's run unless its row names another. Every figure
 that rests on the SRAMs' typical-only views is an estimate.
 
-| target | required | release 1.1 (`mie`, run release-2) | release 2.1 (`mie_l4`, run l4-repair-2) | from |
+| target | required | release 1.2 (`mie`, run repair-3) | release 2.1 (`mie_l4`, run l4-repair-2) | from |
 |---|---|---|---|---|
-| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +14.11 ps at SS, +129.94 ps at TT, +184.59 ps at FF in func; met in shift | +9.15 ps at SS, +116.68 ps at TT, +169.55 ps at FF in func; +1,846.7 ps at SS in shift, with `scan_en` timed | `signoff run` |
-| hold, 8 ps uncertainty | slack >= 0 | +5.64 ps at FF, +10.99 ps at TT, +19.44 ps at SS, in both modes | +4.27 ps at FF, +6.86 ps at TT, +4.92 ps at SS, in both modes | `signoff run` |
+| clk_core setup at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 | +12.23 ps at SS, +119.05 ps at TT, +177.12 ps at FF in func; +1,861.3 ps at SS in shift, with `scan_en` timed | +9.15 ps at SS, +116.68 ps at TT, +169.55 ps at FF in func; +1,846.7 ps at SS in shift, with `scan_en` timed | `signoff run` |
+| hold, 8 ps uncertainty | slack >= 0 | +5.30 ps at FF, +11.56 ps at TT, +19.56 ps at SS, in both modes | +4.27 ps at FF, +6.86 ps at TT, +4.92 ps at SS, in both modes | `signoff run` |
 | clk_cfg 562.5 MHz, synchronous to clk_core | timed together | one SDC, no exceptions between the clocks; crossings pass with the clocks declared related | the same SDC, no exceptions between the clocks; crossings pass | `signoff run` |
 | port budgets L2 311, cipher 356, metadata 489, AXI 889 of 1,778 ps | as stated | in the SDC; the sign-off timing groups pass on them | the same SDC; the sign-off timing groups pass on it | `signoff run` |
 | modes func and shift (200 MHz) | both constrained | both timed at SS, TT and FF on the routed database | both timed at SS, TT and FF on the routed database; shift mode times `scan_en` | `signoff run` |
-| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed and on the final netlist | 8 chains; a shift through every chain passes on the placed and on the final netlist (2,502 shift cycles) | `make scan-shift` |
-| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.09%, frozen | 193.860 x 138.780 um (26,903.89 um2), 1.397, 45.79%, frozen; die-area, width and height goals pass | `make check-floorplan`, sign-off goals |
+| full scan, eight chains within one clock domain | every flop on a chain | 8,730 flops in 8 chains (7 on clk_core, 337 flops on clk_cfg); a shift through every chain passes on the placed, the ECO and the boundary netlist (2,462 shift cycles) | 8 chains; a shift through every chain passes on the placed and on the final netlist (2,502 shift cycles) | `make scan-shift` |
+| outline, aspect 1.4 at 46% starting utilization | 1.4, 46% | 186.300 x 133.380 um (24,848.69 um2), 1.397, 46.03%, frozen | 193.860 x 138.780 um (26,903.89 um2), 1.397, 45.79%, frozen; die-area, width and height goals pass | `make check-floorplan`, sign-off goals |
 | keep-out 18 x 18 um at the northeast corner | empty | no row, cell, pin or signal wire in it on the placed and on the final database | floorplan check passes on the final database | floorplan check |
 | pin edges, macro orientation, layers M2 to M7 | as planned | all pass on the placed and on the final database, no signal wire below M2 or above M7 | floorplan check passes on the final database; lane bands pass (`scripts/check_lanes.tcl`) | floorplan check |
-| SLVT share | at most 32% | 0.09% of the final database's cells | 0.04% of the final database's cells | `scripts/check_vt.tcl` |
+| SLVT share | at most 32% | 0.05% of the final database's cells | 0.04% of the final database's cells | `scripts/check_vt.tcl` |
 | sliced registers within 2 um of their sites | every one | 768 of 768 on the final database | 768 of 768 on the final database | `scripts/check_slices.tcl` |
 | no unknown control output after reset | none | 12 control outputs known in all 915 cycles | 12 control outputs known in all 915 cycles at four lanes (`make l4-xcheck`) | `make xcheck` |
 | sustained rate, scaled to four lanes | at least 990 per 1,000 cycles | 750 at three lanes, 1,000 scaled | 1,000 at four lanes, unscaled | bench `test=workload` |
-| cells | about 50,000 | 55,025 standard cells after the boundary ECO (8,706.5 um2, without fill, decap and taps) | 61,713 standard cells on the final database (9,583.5 um2) | `signoff run` |
-| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 438,399 um of wire, 561,026 vias | pass: no router marker, open or short, 464,804 um of wire, 600,096 vias | `signoff run` |
-| static IR drop | 2% per rail | 1.38% on VDD (9.67 mV) and 1.49% on VSS (10.4 mV) | 1.11% on VDD (7.79 mV) and 1.14% on VSS (8.0 mV) | `signoff run` |
-| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20 runs on the routed netlist) pass; power 74.20 mW, of which 49.10 mW in the SRAMs' views and 5.11 mW in the clock trees | DRC and gate simulation (20 of 20, `reset_core` among them) pass; power 75.43 mW, of which 49.12 mW in the SRAMs' views and 5.49 mW in the clock trees | `signoff run` |
-| clock tree | sign-off | skew 89.6 ps at SS, clock slew 45.6 ps at most (limit 60 ps); port-register skew of clk_core 29.6 ps at SS against 44.45 ps; insertion delay in `doc/integration.rst` | skew 74.8 ps at SS, clock slew 58.2 ps at most (limit 60 ps); port-register skew of clk_core 31.9 ps at SS against 44.45 ps; the two clocks' means differ by 8.1 ps at SS and 16.0 ps at FF | `signoff run`, `make clock-report` |
+| cells | about 50,000 | 55,489 standard cells after the boundary ECO (8,720.9 um2, without fill, decap and taps) | 61,713 standard cells on the final database (9,583.5 um2) | `signoff run` |
+| equivalence, LVS, routing | sign-off | pass: no router marker, open or short, 418,059 um of wire, 549,723 vias | pass: no router marker, open or short, 464,804 um of wire, 600,096 vias | `signoff run` |
+| static IR drop | 2% per rail | 1.38% on VDD (9.65 mV) and 1.49% on VSS (10.4 mV) | 1.11% on VDD (7.79 mV) and 1.14% on VSS (8.0 mV) | `signoff run` |
+| DRC, gate-level simulation, power | sign-off | DRC and gate simulation (20 of 20, `reset_core` among them) pass; power 73.68 mW, of which 49.10 mW in the SRAMs' views and 4.83 mW in the clock trees | DRC and gate simulation (20 of 20, `reset_core` among them) pass; power 75.43 mW, of which 49.12 mW in the SRAMs' views and 5.49 mW in the clock trees | `signoff run` |
+| clock tree | sign-off | skew 66.9 ps at SS, clock slew 47.8 ps at most (limit 60 ps); port-register skew of clk_core 34.9 ps at SS against 44.45 ps; the two clocks' means differ by 4.2 ps at SS and 13.8 ps at FF | skew 74.8 ps at SS, clock slew 58.2 ps at most (limit 60 ps); port-register skew of clk_core 31.9 ps at SS against 44.45 ps; the two clocks' means differ by 8.1 ps at SS and 16.0 ps at FF | `signoff run`, `make clock-report` |
 | port buffers | every port | every port meets a buffer | every port meets a buffer | `signoff run` |
-| utilization | as sign-off counts it | 52.05% of the core on the boundary database | 51.38% of the core on the final database | `signoff run` |
+| utilization | as sign-off counts it | 52.11% of the core on the boundary database | 51.38% of the core on the final database | `signoff run` |
 | faults of the project's checks and the bench | each caught | 8 of 8 | 9 of 9, with `rekey_state_no_reset` in place of `request_valid_no_reset`, which is proven equivalent at four lanes (reset-proof-1) | `signoff run` |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in release-2; at a generated top the models give each port's boundary slack within 2.14 ps of the flat block at SS and 1.13 ps at FF, against the check's 5 ps | all built by `make l4-views`; 1.02 ps at SS and 0.65 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
-| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um; `clk_core` drives its entry buffer 1.5 um away; release 1.0 had 58 pins beyond, up to 123.4 um | farthest 7.2 um (`l2_req_data[190]`) | `make check-pins` |
-| boundary ECO kept the release 1.0 database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 2 cells added, 4 resized, 57 moved, 168 nets routed again | no boundary ECO: the boundary is built in from placement on | `signoff run` (frozen) |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, slicing report | built from the final database | all built by `make views` in repair-3; at a generated top the models give each port's boundary slack within 1.86 ps of the flat block at SS and 1.14 ps at FF, against the check's 5 ps | all built by `make l4-views`; 1.02 ps at SS and 0.65 ps at FF, 0 of 1,081 ports over 5 ps | `make views`, `make check-views` |
+| boundary: each switching pin one cell close | within 20 um (specification, Floorplan) | farthest 19.8 um (`mdc_wb_data[37]`); the ECO stage's database has 34 pins beyond, up to 132.8 um | farthest 7.2 um (`l2_req_data[190]`) | `make check-pins` |
+| boundary ECO kept the ECO stage database's logic, ports, pins, pin order and outline | unchanged | all unchanged; 9 cells added, 4 resized, 27 moved, 124 nets routed again | no boundary ECO: the boundary is built in from placement on | `signoff run` (frozen) |
 
 ## Status
 
@@ -67,19 +67,18 @@ repaired RTL counts a stray fill or pad taken at the last edge before a
 core reset in COUNTER_6 and COUNTER_7, and shift mode times the changes of
 `scan_en` through its balanced buffer tree (+1,847 ps of setup at SS).
 
-Release 1.2, the block with the repaired RTL (run
-[repair-2](runs/repair-2.rst), commit ae70a0b), is open. `signoff run
-signoff/mie.toml --release` gave SIGNOFF PASS on its ECO stage's database
-(setup +12.01 ps at SS, hold +5.08 ps at FF, 73.64 mW), after a new slew
-stage repaired two transitions of the routed database. `signoff run
-signoff/mie_boundary.toml` fails electrical on the boundary ECO's
-database: the `l2_req_slot` port buffers, moved to their pins, drive their
-loads up to 95 um away, and 137 pins reach 430 ps against 320 ps at SS.
-That miss is in `signoff/pending`. The run's faults check failed on a
-fault whose expected text still counted release 1.0's pins and passes 8 of
-8 with the text corrected, and every project check passes. Its stages also ran in the working build folder,
-and a clean clone placed one flop of the block in another orientation, so
-the block's placement does not repeat exactly.
+Release 1.2, the block with the repaired RTL, is signed off: `signoff run
+signoff/mie_boundary.toml --release` gave SIGNOFF PASS at commit 4807204
+on the boundary ECO's database of run [repair-3](runs/repair-3.rst), built
+by `make signoff` from an empty build folder in a clean clone of 2c7ed0d
+with an empty HOME. Its synthesis netlist and every database up to the ECO
+stage's are byte for byte those of run [repair-2](runs/repair-2.rst),
+whose ECO database passed `signoff run signoff/mie.toml --release` at
+ae70a0b. A slew stage between the final and ECO stages repairs two
+transitions of the routed database, and the boundary ECO moves a port cell
+to its pin only when it drives at most eight cells, so that the
+`l2_req_slot` pins get buffers of their own (430 ps at SS in repair-2,
+290 ps at most now, against 320 ps).
 
 - Releases 1.1 and 2.0 remain signed off at their commits and carry the two
   faults that the repair removes.
@@ -89,10 +88,14 @@ the block's placement does not repeat exactly.
   the two clocks' means apart (8.1 ps at SS and 16.0 ps at FF in release
   2.1), the typical-only SRAM views (power and IR are estimates) and
   sign-off's own limits, listed in [Releases](doc/releases.rst).
-- `make test` passed in 34 min 49 s at 38d1dda in a clean clone with an
-  empty HOME, on a machine with no other flow run, above the 20-minute aim
-  (21 min 2 s at f42e22c). The scan-shift simulations of the two placed
-  netlists took 321 s and 349 s; the cause of the rise was not analysed.
+- The boundary ECO's load limit of eight rests on one run's figures; no
+  moved port cell with six to eight loads has been routed. The slew stage
+  cannot split a net whose name holds brackets.
+- `make test` passed in 19 min 3 s at e972a54 in a clean clone with an
+  empty HOME, beside the block's sign-off run. At 2c7ed0d it failed: the
+  derivative's placement still called the boundary ECO's port cell
+  procedure without its new load argument. At e972a54 the derivative's
+  placed database is byte for byte release 2.1's.
 
 ## Building and testing
 
