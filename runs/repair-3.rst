@@ -123,7 +123,10 @@ stage input changed), ``signoff run signoff/mie_boundary.toml -j 12
 
 The record check compared the run with the figures recorded from
 ``repair-2``'s boundary database, which lie within its 2%. A run with
-``--record`` then wrote this database's figures into ``runs/signoff.csv``.
+``--record`` then wrote this database's figures into ``runs/signoff.csv``
+(commit 2296393). At that commit ``signoff run signoff/mie_boundary.toml
+-j 10 --release`` in the same clone gave SIGNOFF PASS again, 31 passed,
+faults 8 of 8 and record 18 of 18, in 26 min 49 s.
 
 
 Not done

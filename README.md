@@ -68,8 +68,8 @@ core reset in COUNTER_6 and COUNTER_7, and shift mode times the changes of
 `scan_en` through its balanced buffer tree (+1,847 ps of setup at SS).
 
 Release 1.2, the block with the repaired RTL, is signed off: `signoff run
-signoff/mie_boundary.toml --release` gave SIGNOFF PASS at commit 4807204
-on the boundary ECO's database of run [repair-3](runs/repair-3.rst), built
+signoff/mie_boundary.toml --release` gave SIGNOFF PASS at commit 4807204,
+and again at 2296393 with the recorded figures renewed, on the boundary ECO's database of run [repair-3](runs/repair-3.rst), built
 by `make signoff` from an empty build folder in a clean clone of 2c7ed0d
 with an empty HOME. Its synthesis netlist and every database up to the ECO
 stage's are byte for byte those of run [repair-2](runs/repair-2.rst),
@@ -91,8 +91,9 @@ to its pin only when it drives at most eight cells, so that the
 - The boundary ECO's load limit of eight rests on one run's figures; no
   moved port cell with six to eight loads has been routed. The slew stage
   cannot split a net whose name holds brackets.
-- `make test` passed in 19 min 3 s at e972a54 in a clean clone with an
-  empty HOME, beside the block's sign-off run. At 2c7ed0d it failed: the
+- `make test` passed in 23 min 45 s at 2296393 (19 min 3 s at e972a54) in
+  a clean clone with an empty HOME, beside a sign-off run of the block,
+  above the 20-minute aim. At 2c7ed0d it failed: the
   derivative's placement still called the boundary ECO's port cell
   procedure without its new load argument. At e972a54 the derivative's
   placed database is byte for byte release 2.1's.
